@@ -1,0 +1,102 @@
+{
+  "top": "dmu",
+  "files": [
+    "rtl/dmu_pkg.sv",
+    "rtl/dmu_sram_64x256.sv",
+    "rtl/dmu_sram_256x128.sv",
+    "rtl/dmu_cache.sv",
+    "rtl/dmu_miss_fifo.sv",
+    "rtl/dmu_reorder_buffer.sv",
+    "rtl/dmu_lane.sv",
+    "rtl/dmu_lane_queue.sv",
+    "rtl/dmu_arbiter.sv",
+    "rtl/dmu_rotator.sv",
+    "rtl/dmu_bank.sv",
+    "rtl/dmu_tile.sv",
+    "rtl/dmu_sync.sv",
+    "rtl/dmu_reset_sync.sv",
+    "rtl/dmu_regfile_64x64.sv",
+    "rtl/dmu_input.sv",
+    "rtl/dmu_request_crossbar.sv",
+    "rtl/dmu_response_crossbar.sv",
+    "rtl/dmu_head_buffer.sv",
+    "rtl/dmu_packer.sv",
+    "rtl/dmu_row_fifo.sv",
+    "rtl/dmu_output_stage.sv",
+    "rtl/dmu_load.sv",
+    "rtl/dmu_control.sv",
+    "rtl/dmu_status.sv",
+    "rtl/dmu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dmu_tb",
+    "files": [
+      "model/dmu_model_pkg.sv",
+      "tb/dmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=bank_stream",
+      "+test=staggered",
+      "+test=fill_race",
+      "+test=load_race",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=registers",
+      "+test=backpressure"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dmu_model_pkg.sv",
+  "macros": [
+    "dmu_tile",
+    "fakeregfile_64x64",
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dmu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,90 @@
+{
+  "top": "dmu_tile",
+  "files": [
+    "rtl/dmu_pkg.sv",
+    "rtl/dmu_sram_64x256.sv",
+    "rtl/dmu_sram_256x128.sv",
+    "rtl/dmu_cache.sv",
+    "rtl/dmu_miss_fifo.sv",
+    "rtl/dmu_reorder_buffer.sv",
+    "rtl/dmu_lane.sv",
+    "rtl/dmu_lane_queue.sv",
+    "rtl/dmu_arbiter.sv",
+    "rtl/dmu_rotator.sv",
+    "rtl/dmu_bank.sv",
+    "rtl/dmu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dmu_tb",
+    "files": [
+      "rtl/dmu_pkg.sv",
+      "rtl/dmu_sync.sv",
+      "rtl/dmu_reset_sync.sv",
+      "rtl/dmu_regfile_64x64.sv",
+      "rtl/dmu_input.sv",
+      "rtl/dmu_request_crossbar.sv",
+      "rtl/dmu_response_crossbar.sv",
+      "rtl/dmu_head_buffer.sv",
+      "rtl/dmu_packer.sv",
+      "rtl/dmu_row_fifo.sv",
+      "rtl/dmu_output_stage.sv",
+      "rtl/dmu_load.sv",
+      "rtl/dmu_control.sv",
+      "rtl/dmu_status.sv",
+      "rtl/dmu.sv",
+      "model/dmu_model_pkg.sv",
+      "tb/dmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=bank_stream",
+      "+test=staggered",
+      "+test=fill_race",
+      "+test=load_race",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=registers",
+      "+test=backpressure"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dmu_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dmu_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

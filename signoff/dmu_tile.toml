@@ -1,0 +1,41 @@
+# ============================================================================
+# dmu_tile.toml : sign-off of the hardened partition
+# ============================================================================
+
+include = "signoff/dmu_tile.limits.toml"
+design  = "designs/dmu_tile.json"
+
+[files]
+synth = "build/dmu_tile/1_synth.v"
+odb   = "build/dmu_tile/6_final.odb"
+gds   = "build/dmu_tile/6_final.gds"
+
+# ---- Modes -----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dmu_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dmu_tile.shift.sdc"]
+
+# ---- Memories --------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# The top's FIFO macro, for the bench that tests the tile where it stands
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# ---- Scan ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
