@@ -1,0 +1,541 @@
+========================
+Platypus-DMU interface
+========================
+
+1 Ports
+=======
+
+1.1 Top level
+-------------
+
+The top level ``dmu`` has the ports below. Every port is active high unless
+its name ends in ``_n``. The clock column names the clock that a port is timed
+against in the functional mode.
+
+====================  ====  =====  ===========  ==========================================
+Port                  Dir   Width  Clock        Description
+====================  ====  =====  ===========  ==========================================
+``clk``               in    1      none         core clock
+``ctl_clk``           in    1      none         control clock, ``clk`` divided by 2, edge
+                                                aligned with ``clk``
+``rst_n``             in    1      none         core-domain reset, may assert and release
+                                                at any time
+``ctl_rst_n``         in    1      none         control-domain reset, may assert and
+                                                release at any time
+``s_codes_tdata``     in    64     ``clk``      code of column k in bits 16k+15 to 16k
+``s_codes_tvalid``    in    1      ``clk``
+``s_codes_tlast``     in    1      ``clk``      last beat of a query
+``s_codes_tready``    out   1      ``clk``      register output
+``s_load_tdata``      in    128    ``clk``      one table word (section 3)
+``s_load_tuser``      in    12     ``clk``      word address of the beat (section 3.3)
+``s_load_tvalid``     in    1      ``clk``
+``s_load_tlast``      in    1      ``clk``      last beat of a load
+``s_load_tready``     out   1      ``clk``
+``m_rows_tdata``      out   512    ``clk``      row, byte i in bits 8i+7 to 8i
+``m_rows_tkeep``      out   64     ``clk``      bit i set for each used byte i
+``m_rows_tvalid``     out   1      ``clk``
+``m_rows_tlast``      out   1      ``clk``      ``s_codes_tlast`` of the row's code beat
+``m_rows_tready``     in    1      ``clk``      loads only registers
+``s_axil_awaddr``     in    8      ``ctl_clk``
+``s_axil_awvalid``    in    1      ``ctl_clk``
+``s_axil_awready``    out   1      ``ctl_clk``
+``s_axil_wdata``      in    32     ``ctl_clk``
+``s_axil_wstrb``      in    4      ``ctl_clk``  byte enables, honoured
+``s_axil_wvalid``     in    1      ``ctl_clk``
+``s_axil_wready``     out   1      ``ctl_clk``
+``s_axil_bresp``      out   2      ``ctl_clk``  always 0 (OKAY)
+``s_axil_bvalid``     out   1      ``ctl_clk``
+``s_axil_bready``     in    1      ``ctl_clk``
+``s_axil_araddr``     in    8      ``ctl_clk``
+``s_axil_arvalid``    in    1      ``ctl_clk``
+``s_axil_arready``    out   1      ``ctl_clk``
+``s_axil_rdata``      out   32     ``ctl_clk``
+``s_axil_rresp``      out   2      ``ctl_clk``  always 0 (OKAY)
+``s_axil_rvalid``     out   1      ``ctl_clk``
+``s_axil_rready``     in    1      ``ctl_clk``
+``scan_en``           in    1      shift        scan enable, unused in the RTL
+``scan_in``           in    28     shift        scan inputs, chains 20 to 27 unused in
+                                                the RTL
+``scan_out``          out   28     shift        scan outputs, tied to 0 in the RTL
+====================  ====  =====  ===========  ==========================================
+
+The scan ports are connected by scan insertion. The mapping of ``scan_in`` and
+``scan_out`` to the tiles' chains is given in Platypus-DMU specification,
+section 11.1.
+
+1.2 Tile
+--------
+
+The partition ``dmu_tile`` has the ports below. Every input goes straight into
+a register inside the tile and every output comes straight from a register.
+All ports are flat packed vectors. A group of per-lane or per-bank fields of
+width W holds index j in bits W*j+W-1 to W*j. S is the slot width,
+log2(``ROB_DEPTH``), which is 4 at a ``ROB_DEPTH`` of 16. Tile k holds lane k
+and bank k.
+
+=======================  ====  =====  =====================================================
+Port                     Dir   Width  Description
+=======================  ====  =====  =====================================================
+``clk``                  in    1      core clock
+``rst_n``                in    1      synchronous reset from the top's core synchronizer,
+                                      registered once in the tile
+``scan_en``              in    1      scan enable, unused in the RTL
+``scan_in``              in    5      scan inputs, unused in the RTL
+``scan_out``             out   5      scan outputs, tied to 0 in the RTL
+``lane_base``            in    12     core copy of this column's base, constant during a
+                                      query
+``lane_in_valid``        in    1      one row's code for this lane
+``lane_in_code``         in    16     the code
+``lane_in_slot``         in    S      reorder slot, row number modulo ``ROB_DEPTH``
+``head_valid``           out   1      the lane pops its reorder head to the top
+``head_value``           out   96     value, byte 0 in bits 7 to 0, bytes at and beyond
+                                      the length zero
+``head_length``          out   4      0 to 12
+``head_credit``          in    1      the top returns one head-buffer credit
+``request_valid``        out   1      miss request from this lane
+``request_bank``         out   2      ``index[1:0]``
+``request_entry``        out   10     ``index[11:2]``
+``request_slot``         out   S      reorder slot of the row
+``request_credit``       in    4      bit b: bank b returned one queue credit to this lane
+``queue_valid``          in    4      bit j: a request from lane j into this bank
+``queue_entry``          in    40     entry of lane j's request, W = 10
+``queue_slot``           in    4S     slot of lane j's request, W = S
+``queue_credit``         out   4      bit j: one entry of lane j's queue was popped
+``response_valid``       out   1      this bank answers one miss
+``response_lane``        out   2      lane that asked
+``response_slot``        out   S      slot of the answered request
+``response_value``       out   96     value, bytes at and beyond the length zero
+``response_length``      out   4      0 to 12
+``return_valid``         in    4      bit b: response from bank b to this lane
+``return_slot``          in    4S     slot of bank b's response, W = S
+``return_value``         in    384    value of bank b's response, W = 96
+``return_length``        in    16     length of bank b's response, W = 4
+``cache_clear``          in    1      clear every valid bit of this lane's cache
+``table_write_valid``    in    1      write one word of this bank's tables
+``table_write_heap``     in    1      0 for the offset table, 1 for the heap
+``table_write_address``  in    9      heap word W, or offset table word in bits 7 to 0
+``table_write_data``     in    128    the word
+``fill_pending``         out   1      a miss is outstanding, or a response has arrived
+                                      whose fill is not yet written
+``miss_event``           out   1      one pulse per lookup that missed
+=======================  ====  =====  =====================================================
+
+The top connects the tiles as follows. A lane's request goes through one
+register to ``queue_valid[k]`` and its fields in the tile of ``request_bank``,
+where k is the requesting lane. A bank's response goes through one register to
+``return_valid[b]`` and its fields in the tile of ``response_lane``, where b is
+the answering bank. Bit j of tile b's ``queue_credit`` goes through one
+register to bit b of tile j's ``request_credit``. After reset a lane holds 12
+queue credits for each bank and three head credits.
+
+2 Rows
+======
+
+2.1 Codes and indices
+---------------------
+
+A code beat is one row. The code of column k is
+``c_k = s_codes_tdata[16k+15:16k]`` and its index is
+``index_k = (c_k[11:0] + base_k) mod 4096``, where ``base_k`` is the base copy
+used by the query (section 6). Code bits 15 to 12 are ignored.
+
+2.2 Row format
+--------------
+
+Each accepted code beat gives one output row in one beat, in input order. The
+row's bytes are given below, where ``len_k`` is the length of column k's value
+and L is the sum of the four lengths.
+
+===================  ================================================================
+Bytes                Contents
+===================  ================================================================
+0 to 3               row number within the query, little-endian, 32 bits
+4 + 2k, k = 0 to 3   offset of column k's value from byte 0 of the row,
+                     16 plus the sum of ``len_j`` for j < k
+5 + 2k, k = 0 to 3   ``len_k``, 0 to 12
+12 to 15             zero
+16 to 16 + L - 1     the four values, column 0 first, each value's byte 0 first
+16 + L to 63         zero
+===================  ================================================================
+
+``m_rows_tkeep[i]`` is 1 exactly for i < 16 + L. ``m_rows_tlast`` equals the
+``s_codes_tlast`` of the row's code beat. The row number is 0 for the first
+beat accepted after reset, after a beat with ``s_codes_tlast`` and after a
+load's last beat, and counts up by one per beat within a query, wrapping at
+2^32.
+
+2.3 Output handshake
+--------------------
+
+``m_rows`` follows AXI4-Stream. Once ``m_rows_tvalid`` is high it stays high,
+with the data stable, until ``m_rows_tready`` is high. Rows wait in a 64-row
+FIFO and a two-entry output stage. While ``m_rows_tready`` is low, rows
+collect there, and the input stops accepting code beats once ``ROB_DEPTH``
+rows are in flight. No row is dropped.
+
+2.4 Rate and latency
+--------------------
+
+The block accepts and sends one row per ``clk`` cycle while every lookup hits
+and ``m_rows_tready`` is held high. A row whose four lookups hit, on an
+otherwise idle block with ``m_rows_tready`` high, completes its output
+handshake (``m_rows_tvalid`` and ``m_rows_tready`` both high) at most 12
+``clk`` cycles after the cycle in which its code beat was accepted, counting
+that cycle as 0. Misses add latency and depend on bank contention, so no
+latency is specified for them.
+
+3 Dictionary
+============
+
+3.1 Offset table
+----------------
+
+The dictionary has 4,096 entries. Entry e lives in bank ``e[1:0]``. Its field
+is in word ``e[11:4]`` of that bank's offset table, at bits 32f+31 to 32f of
+the word, where f is ``e[3:2]``. The field format is given below.
+
+==========  ===================================================================
+Field bits  Contents
+==========  ===================================================================
+12 to 0     offset, byte address in the bank's 8,192-byte heap
+19 to 16    length; 13, 14 and 15 are taken as 12
+others      ignored
+==========  ===================================================================
+
+3.2 Heap and values
+-------------------
+
+The heap of a bank holds 8,192 bytes as 512 words of 16 bytes. Byte i of word
+W is heap byte 16W + i and lies in bits 8i+7 to 8i of the word. The value of
+entry e is the heap bytes (offset + i) mod 8,192 of bank ``e[1:0]``, for
+i from 0 to the length minus 1. A value can run from word 511 into word 0.
+
+3.3 Load beats
+--------------
+
+A load is a run of beats on ``s_load`` ending with a beat with
+``s_load_tlast``. Each accepted beat writes one 128-bit word, addressed by
+``s_load_tuser`` as below. ``s_load_tdata`` is the word, either four offset
+fields (field f in bits 32f+31 to 32f) or 16 heap bytes (byte i in bits 8i+7
+to 8i).
+
+=============  ===========  ===================================================
+``tuser[11]``  Table        Address
+=============  ===========  ===================================================
+0              offset       bank ``tuser[1:0]``, word ``tuser[9:2]``,
+                            ``tuser[10]`` ignored
+1              heap         bank ``tuser[1:0]``, word W = ``tuser[10:2]``
+=============  ===========  ===================================================
+
+A load may write any set of words in any order, and the words it does not
+write keep their contents. Words that no load has written since power-up hold
+undefined values.
+
+4 Worked example
+================
+
+This example gives the load beats, registers and code beat for one row with
+values of 2, 3, 1 and 4 bytes. One of them crosses from heap word 511 to word
+0, and one base wraps around the dictionary.
+
+The registers hold BASE0 = 0x000, BASE1 = 0x400, BASE2 = 0xFFF and
+BASE3 = 0x000 when the first beat of the query is accepted. The code beat has
+``s_codes_tdata = 0x8007_0002_0123_0004`` and ``s_codes_tlast = 1``. Its
+columns resolve as below.
+
+======  ======  =====  ====  =====  ==========  ===================  ======
+Column  Code    Index  Bank  Word   Field       Offset, length       Value
+======  ======  =====  ====  =====  ==========  ===================  ======
+0       0x0004  0x004  0     0x00   1           0x0000, 2            "ab"
+1       0x0123  0x523  3     0x52   0           0x1FFE, 3            "xyz"
+2       0x0002  0x001  1     0x00   0           0x0005, 1            0x2A
+3       0x8007  0x007  3     0x00   1           0x0013, 4            "1234"
+======  ======  =====  ====  =====  ==========  ===================  ======
+
+The load below stores these entries. All bytes not listed are zero, and the
+beats may come in any order. The tdata column gives the 128-bit word in
+hexadecimal.
+
+========  ======================================  =========================================
+tuser     Word                                    tdata
+========  ======================================  =========================================
+0x000     offset, bank 0, word 0x00               0x0000_0000_0000_0000_0002_0000_0000_0000
+0x14B     offset, bank 3, word 0x52               0x0000_0000_0000_0000_0000_0000_0003_1FFE
+0x001     offset, bank 1, word 0x00               0x0000_0000_0000_0000_0000_0000_0001_0005
+0x003     offset, bank 3, word 0x00               0x0000_0000_0000_0000_0004_0013_0000_0000
+0x800     heap, bank 0, W = 0                     0x0000_0000_0000_0000_0000_0000_0000_6261
+0xFFF     heap, bank 3, W = 511                   0x7978_0000_0000_0000_0000_0000_0000_0000
+0x803     heap, bank 3, W = 0                     0x0000_0000_0000_0000_0000_0000_0000_007A
+0x807     heap, bank 3, W = 1                     0x0000_0000_0000_0000_0034_3332_3100_0000
+0x801     heap, bank 1, W = 0                     0x0000_0000_0000_0000_0000_2A00_0000_0000
+========  ======================================  =========================================
+
+The row is the first of its query, so its row number is 0. L is 10. The
+expected bytes are listed below, and every byte from 26 to 63 is zero.
+
+=====  ============================================================
+Bytes  Values (hexadecimal)
+=====  ============================================================
+0-3    00 00 00 00
+4-11   10 02 12 03 15 01 16 04
+12-15  00 00 00 00
+16-25  61 62 78 79 7A 2A 31 32 33 34
+=====  ============================================================
+
+As a 512-bit word, ``m_rows_tdata`` is
+``0x3433_3231_2A7A_7978_6261_0000_0000_0416_0115_0312_0210_0000_0000``, with
+zeros above. ``m_rows_tkeep`` is ``0x0000_0000_03FF_FFFF`` and
+``m_rows_tlast`` is 1.
+
+5 Queries and loads
+===================
+
+A query is a run of code beats ending with a beat with ``s_codes_tlast``. The
+block is between queries after a core reset, after a beat with
+``s_codes_tlast`` and after a load's last beat, until the next code beat is
+accepted.
+
+``s_codes_tready`` is a register output. It is high except in the following
+cases, in which it is low:
+
+* while the core domain is in reset, and in the first cycle after it
+* in the cycle after a beat with ``s_codes_tlast`` was accepted
+* between queries while ``CONTROL.ENABLE`` is 0
+* from the cycle after a load is taken until after the cycle in which its last
+  beat is accepted
+* while ``ROB_DEPTH`` rows are in flight, a row being in flight from the
+  acceptance of its code beat until it leaves the packer
+
+.. open: the exact cycle in which s_codes_tready rises after a load's last
+   beat is accepted (the cycle after, or later)
+
+Between queries, a load is taken in any cycle in which ``s_load_tvalid`` is
+high and no code beat is accepted. A taken load's beats are accepted
+(``s_load_tready`` high) only once no row is in flight and no miss or cache
+fill is pending in any tile. ``s_load_tready`` is low at all other times,
+including while the core domain is in reset. Loads do not depend on
+``CONTROL.ENABLE``.
+
+.. open: the number of cycles from a load being taken on an idle block to
+   s_load_tready rising
+
+The first accepted beat of a load clears every cache valid bit in the four
+lanes. The rows of the next query see the new dictionary.
+
+6 Base copies and enable
+========================
+
+The lanes use core copies of BASE0 to BASE3. The bases used by a query are the
+values of the BASE registers in the ``clk`` cycle in which its first beat is
+accepted, and they hold for every row of the query. A write to BASEk whose
+``s_axil_bvalid`` was seen before the first beat's ``s_codes_tvalid`` rose is
+always used. ``CONTROL.ENABLE`` is sampled the same way, so clearing it never
+stops a query in progress and only holds the next one.
+
+.. open: whether the copies are taken in the acceptance cycle of the first
+   beat or in the boundary cycle before it; a write landing in that window
+   is the only case that differs
+
+7 Resets
+========
+
+7.1 Reset timing
+----------------
+
+Each reset input goes through a synchronizer in its own domain, so both its
+assertion and its release act on a clock edge of that domain. The core domain
+enters reset within 3 ``clk`` cycles of ``rst_n`` falling and leaves it within
+3 ``clk`` cycles of ``rst_n`` rising, with ``clk`` running. The control domain
+does the same in ``ctl_clk`` cycles for ``ctl_rst_n``.
+
+.. open: the exact entry and exit delays in cycles, and the shortest reset
+   pulse that is always seen
+
+7.2 Core reset
+--------------
+
+While the core domain is in reset, ``s_codes_tready``, ``s_load_tready`` and
+``m_rows_tvalid`` are 0. A core reset alone has the effects below and leaves
+the control domain running.
+
+* Every row in flight is dropped, including the rows in the FIFO and the
+  output stage.
+* The reorder buffers, queues, head buffers and packer are emptied, every cache
+  valid bit is cleared and every fill is dropped.
+* A load in progress is cut short, and the dictionary is undefined until a
+  complete load has been accepted. Without a load in progress the dictionary
+  is kept, because the SRAM contents are not reset.
+* ROW_COUNT, MISS_COUNT and the base copies return to 0, and the block is
+  between queries.
+* CONTROL and BASE0 to BASE3 keep their values, and AXI4-Lite transactions
+  carry on.
+
+After the core reset ends, ``s_codes_tready`` stays low for one more cycle and
+then follows section 5, so with ENABLE still set the first code beat can be
+accepted in the second cycle. A load presented in the first cycle after the
+reset is taken in that cycle, because no code beat can be accepted there.
+
+.. open: the values read from STATUS, FIFO_LEVEL, ROW_COUNT and MISS_COUNT
+   while the core domain is in reset
+
+7.3 Control reset
+-----------------
+
+While the control domain is in reset, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0, and a
+transaction in progress is dropped without a response. A control reset alone
+returns CONTROL and BASE0 to BASE3 to 0. The base copies and the rows in
+flight are untouched, and a query in progress runs to its last beat with its
+copies. With ENABLE at 0, no new query starts until firmware has written the
+bases and set ENABLE again. Loads are still taken between queries.
+
+.. open: the first ctl_clk cycle after the control reset ends in which a
+   write or a read can be accepted
+
+8 Registers
+===========
+
+8.1 Register map
+----------------
+
+The registers are reached through AXI4-Lite on ``ctl_clk`` with 32-bit data
+and an 8-bit address, of which bits 1 and 0 are ignored. They are listed
+below. Unlisted bits read 0. The reset column gives the value after reset and
+the reset that sets it.
+
+======  ==========  ======  =============  ==================================================
+Offset  Name        Access  Reset          Bits
+======  ==========  ======  =============  ==================================================
+0x00    CONTROL     rw      0, control     [0] ENABLE, lets a new query start
+0x04    STATUS      ro      live           [0] QUERY_OPEN, [1] LOAD_ACTIVE, [2] BUSY,
+                                           [8] reserved, reads 0 in A0
+0x08    FIFO_LEVEL  ro      0, core        [6:0] rows held in the FIFO and the output stage
+0x10    BASE0       rw      0, control     [11:0] base of column 0
+0x14    BASE1       rw      0, control     [11:0] base of column 1
+0x18    BASE2       rw      0, control     [11:0] base of column 2
+0x1C    BASE3       rw      0, control     [11:0] base of column 3
+0x20    ROW_COUNT   ro      0, core        [31:0] rows sent on ``m_rows`` since core reset,
+                                           wrapping
+0x24    MISS_COUNT  ro      0, core        [31:0] cache lookups that missed since core
+                                           reset, wrapping
+======  ==========  ======  =============  ==================================================
+
+.. open: whether FIFO_LEVEL counts the output stage, giving 0 to 66, or the
+   FIFO alone, giving 0 to 64
+
+The STATUS bits are defined below.
+
+===  ===========  ===============================================================
+Bit  Name         Set while
+===  ===========  ===============================================================
+0    QUERY_OPEN   a query's first beat has been accepted and its last beat has
+                  not (a one-beat query never shows it)
+1    LOAD_ACTIVE  a load has been taken and its last beat has not been accepted
+2    BUSY         rows are in flight or the FIFO or the output stage holds a row
+8    reserved     reads 0 in A0 (section 9)
+===  ===========  ===============================================================
+
+STATUS, FIFO_LEVEL, ROW_COUNT and MISS_COUNT are core-domain values read
+directly, since the two clocks are synchronous. The value returned is the one
+at the ``clk`` edge at which the read is accepted, give or take one ``clk``
+cycle. MISS_COUNT depends on timing as well as on the codes, because a fill
+can be delayed or replaced (section 10), so a model can bound it but not
+predict it exactly.
+
+8.2 AXI4-Lite timing
+--------------------
+
+Each channel handles one transaction at a time. A write is accepted in a
+``ctl_clk`` cycle in which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both
+high, and ``s_axil_awready`` and ``s_axil_wready`` are high together in that
+cycle. ``s_axil_bvalid`` rises in the next ``ctl_clk`` cycle and holds until
+``s_axil_bready`` is high, and no further write is accepted before that. The
+write has taken effect when ``s_axil_bvalid`` rises, and only the bytes whose
+``s_axil_wstrb`` bit is set are written.
+
+A read is accepted in a cycle in which ``s_axil_arvalid`` and
+``s_axil_arready`` are both high. ``s_axil_rvalid`` rises in the next
+``ctl_clk`` cycle and holds, with ``s_axil_rdata`` stable, until
+``s_axil_rready`` is high.
+
+Reads of unmapped addresses return 0. Writes to unmapped addresses and to
+read-only registers are ignored. ``s_axil_bresp`` and ``s_axil_rresp`` are
+always OKAY.
+
+.. open: whether awready, wready and arready are registered or follow the
+   valids in the same cycle, and whether awready and wready can be high
+   before both valids are present
+
+9 Respin B1
+===========
+
+Revision B1 changes two visible behaviours. Everything else is as in A0.
+
+At each bank, a lane queue holding 8 or more entries wins ahead of
+round-robin order, and among several such queues round-robin order holds. The
+change alters only the order in which misses are served, so row contents and
+row order are unchanged and only timing and MISS_COUNT can differ.
+
+STATUS bit 8 becomes a sticky bit. It is set in every ``clk`` cycle in which
+FIFO_LEVEL is 56 or more. It is cleared by a write to STATUS with bit 8 of the
+data set, and a write with bit 8 clear has no effect on it. The register write
+strobe lasts one ``ctl_clk`` cycle, which is two ``clk`` cycles, and the clear
+acts only in the first of them. A set in that cycle wins over the clear, and a
+set in the second cycle is kept. The bit is cleared by the control reset and
+kept through a core reset.
+
+.. open: whether the B1 clear of bit 8 requires s_axil_wstrb[1]
+
+10 Requests that meet
+=====================
+
+The outcome of every case in which two requests meet on one address or
+resource is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Load and code beat in the same cycle between queries, with
+       ``s_codes_tready`` high
+     - The code beat is accepted and starts a query. The load waits and is
+       taken in the cycle after the query's last beat.
+   * - Load at a query boundary, with no code beat accepted
+     - The load is taken. In the cycle after a beat with ``s_codes_tlast``,
+       ``s_codes_tready`` is low, so a load present then is always taken
+       ahead of the next query.
+   * - Load presented in mid-query
+     - The load waits and is taken in the cycle after the query's last beat.
+       Code beats are then held until after the load's last beat.
+   * - Load beat against a lookup or a fill on a table or cache macro
+     - They never meet. Load beats are accepted only once no row is in
+       flight and no miss or fill is pending.
+   * - Two or more banks answer one lane in one cycle
+     - All responses are taken into their different reorder slots, and row
+       contents and order are unaffected. Only the response from the lowest
+       bank number is filled into the cache.
+   * - Fill against a lookup on the cache macro
+     - The lookup has the macro. The fill waits for lookup-free cycles, and a
+       newer response replaces a fill that has not read its set. A fill that
+       has read its set is completed, and responses in the meantime are not
+       filled. Row contents are unaffected, and MISS_COUNT can rise.
+   * - Control write to BASEk or CONTROL against the core copies
+     - The query uses the values at the acceptance of its first beat
+       (section 6). A write during a query is used from the next query.
+   * - Core reset alone in mid-traffic
+     - As in section 7.2. The control registers are kept.
+   * - Control reset alone in mid-traffic
+     - As in section 7.3. Rows in flight and the running query are kept.
+   * - Both resets together
+     - The effects of both, in each domain's own cycles.
+   * - Read and write of one register in one ``ctl_clk`` cycle
+     - The read returns the value before the write.
+   * - Read and write of different registers in one cycle
+     - Both complete independently.
+   * - Core value changes in the cycle of a read
+     - The old or the new value is returned (section 8.1).
+   * - Write to STATUS bit 8
+     - A0 ignores it and bit 8 reads 0. In B1 the clear acts in the strobe's
+       first ``clk`` cycle and a set in that cycle wins (section 9).

@@ -1,0 +1,671 @@
+==========================
+Platypus-DMU specification
+==========================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Platypus-DMU is the dictionary-to-row materializer of a data-warehouse scan
+accelerator. The accelerator holds 16 copies, one per scan pipeline. The scan
+decoder and the chip DMA sit to the west of each copy and the row writer to the
+east.
+
+Each input beat carries one row of four 16-bit dictionary codes, one per
+column. A code plus its column's 12-bit base, modulo 4,096, gives a dictionary
+index. The index selects an offset and a length in an offset table, and the
+value, up to 12 bytes, is read from a byte heap. The four values are packed
+into one 64-byte output row behind a 16-byte fixed part that carries the row
+number and each column's offset and length. The code, row, dictionary, load and
+register formats are given in Platypus-DMU interface.
+
+At peak one row enters and one row leaves in every core cycle. With the
+0.943 ns cycle (1.0604 GHz) this is 64 B x 1.0604 GHz = 67.9 GB/s. The peak
+holds while lookups hit in the caches. Each bank serves one miss per cycle.
+
+The design is built in ASAP7 and every target holds at the slow corner (SS,
+0.63 V, 100 C). The SRAM macros (``fakeram7_64x256``, ``fakeram_256x128`` and
+``fakeregfile_64x64``) have typical-only views. Every figure that rests on
+their timing or power is therefore an estimate.
+
+1.2 Levels
+----------
+
+The block has two levels, listed below. Tile k holds lane k, which serves
+column k, and bank k, which holds the dictionary entries whose index has k in
+its two low bits.
+
+=========  ============  ======================  ==========================================
+Level      Module        Instances               Contents
+=========  ============  ======================  ==========================================
+top        ``dmu``       one                     input stage, request and response
+                                                 crossbars, head buffers, packer, output
+                                                 FIFO and output stage, load, control,
+                                                 reset synchronizers
+partition  ``dmu_tile``  ``u_tile0`` to          one lane and one bank with their four
+                         ``u_tile3``             SRAM macros
+=========  ============  ======================  ==========================================
+
+The size estimates are about 21,000 placed cells per tile and about 16,000 at
+the top, with 16 macros in the tiles and eight at the top.
+
+1.3 Data flow
+-------------
+
+The input stage in the west channel registers each code beat and gives the row
+its reorder slot, which is the row number modulo ``ROB_DEPTH``. Each column's
+code goes to its lane. The lane adds its core copy of the column base and looks
+the index up in its cache. A hit goes straight into the reorder buffer. A miss
+waits in the lane's pending-miss FIFO until the lane holds a credit for the
+bank given by the index's two low bits, and then passes through the request
+crossbar into that bank's queue for the lane. The bank arbiter picks one queue
+per cycle and the bank reads the offset table, then both heap macros, and the
+byte rotator cuts the value out. The response crossbar returns the value to the
+lane that asked, where it completes the reorder slot and is filled into the
+cache. Each lane pops complete reorder heads in slot order into a head buffer
+at the top. The packer pops the four head buffers together, builds the row and
+writes it into the 64-row FIFO, from which the output stage sends it.
+
+The units are listed below with their level and memories.
+
+=================  =====  ======================================================
+Unit               Level  Contents
+=================  =====  ======================================================
+lane               tile   index adder, 2-way 64-set cache (one
+                          ``fakeram7_64x256``), pending-miss FIFO, reorder
+                          buffer in flip-flops
+bank               tile   four lane queues, round-robin arbiter, offset table
+                          (one ``fakeram_256x128``), heap (two
+                          ``fakeram_256x128``, even and odd 16-byte words), byte
+                          rotator
+request crossbar   top    one register per lane, routes a miss to the bank of
+                          its index
+response crossbar  top    one register per bank, routes a value to the lane that
+                          asked
+head buffers       top    three entries per lane, filled under credits
+packer             top    prefix sum of the four lengths, 384-bit byte shifter,
+                          fixed part
+output FIFO        top    64 rows in eight ``fakeregfile_64x64``, each holding
+                          64 bits of the row
+output stage       top    two-entry skid buffer on ``m_rows``
+input stage        top    query and load state, slot allocation, row count,
+                          tlast FIFO of ``ROB_DEPTH`` entries, column base
+                          copies
+load               top    writes the load beats into the offset tables and heaps
+control            top    AXI4-Lite registers on ``ctl_clk``
+=================  =====  ======================================================
+
+2 Pipeline
+==========
+
+2.1 Hit path
+------------
+
+The hit path is registered at the edges below, counted in core cycles from the
+edge that accepts the code beat. The latency rule that it meets is given in
+Platypus-DMU interface, section 2.4.
+
+====  ================================================  ====================
+Edge  Register                                          Location
+====  ================================================  ====================
+0     input stage                                       top, west channel
+1     lane input                                        tile, interface edge
+2     cache address, index adder ahead of it            tile
+3     hit data after cache read, tag compare and way    tile
+      select
+4     reorder entry                                     tile
+5     lane output (reorder head)                        tile, interface edge
+6     lengths and prefix sum, head buffers bypassed     top, centre
+7     first half of the shifter                         top, centre
+8     packed row                                        top, centre
+9     FIFO write                                        top, FIFO macros
+10    FIFO read address                                 top, FIFO macros
+11    output register, ``m_rows_tvalid`` high           top, east channel
+12    output handshake                                  east edge
+====  ================================================  ====================
+
+No edge is spare. Stages may be merged, and the FIFO macros may be bypassed
+while the FIFO is empty, but no stage may be added. Every tile port is
+registered inside the tile. Edges 1 and 5 sit at the tile's interface pins, and
+no path crosses the tile boundary without a register on both sides.
+
+2.2 Miss path
+-------------
+
+A miss adds about nine edges between the lane's hit stage and the reorder
+write, listed below.
+
+=====  ===================================================================
+Step   Register
+=====  ===================================================================
+1      miss request leaving the pending-miss FIFO (tile output)
+2      request crossbar (top)
+3      bank queue input (tile input)
+4      arbiter grant and queue pop
+5      offset table read
+6      heap read, even and odd macro together
+7      byte rotator and response register (tile output)
+8      response crossbar (top)
+9      reorder write after the lane's return register (tile input)
+=====  ===================================================================
+
+The value is written into the cache by a separate read-modify-write after the
+reorder write (section 4).
+
+2.3 Sizing parameter
+--------------------
+
+``ROB_DEPTH`` sets the reorder buffer entries per lane, the pending-miss FIFO
+entries per lane, the depth of the input stage's tlast FIFO and the number of
+rows in flight, which equals ``ROB_DEPTH``. A row is in flight from the edge
+that accepts its code beat to the packer's pop. The requirements accept 12 to
+18 and plan 16.
+
+A row whose four lookups hit is in flight for six cycles (edge 0 to edge 6). A
+row with one miss to an idle bank is in flight for about 6 + 9 = 15 cycles.
+With 16 slots the input keeps accepting one row per cycle across an isolated
+miss, and the reorder buffer is the largest flop group of the tile
+(section 11.1).
+
+``ROB_DEPTH`` is 16 in this revision. The flop count of the trial netlist from
+the first synthesis sets its final value within 12 to 18, and this section
+then states it.
+
+3 Flow control
+==============
+
+3.1 Reorder slots
+-----------------
+
+A row takes the same reorder slot in every lane. The input stage counts rows in
+flight and stops accepting beats at ``ROB_DEPTH``. A slot is then always free
+when a row arrives, and a miss always has its slot waiting. Responses are
+therefore never held back.
+
+Every bank has its own response path to every lane, because two or more banks
+can answer one lane in the same cycle. The reorder buffer accepts up to four
+responses and one hit per cycle. They always fall into different slots,
+because a row has exactly one lookup per lane.
+
+3.2 Pending misses and queue credits
+------------------------------------
+
+Each lane has a pending-miss FIFO of ``ROB_DEPTH`` entries holding the entry
+number, bank and slot of each miss. The oldest miss leaves when the lane holds
+a credit for its bank, and misses leave in order. Each lane holds 12 credits
+per bank after reset and a request spends one. A bank returns a credit to the
+lane each time it pops that lane's queue. The crossbar registers carry no ready
+signal.
+
+The queue sizes are given below.
+
+==========================  ================================  ========
+Item                        Definition                        Value
+==========================  ================================  ========
+``QUEUE_DEPTH``             entries per lane queue            12
+credits                     per lane and bank after reset     12
+``QUEUE_FULL``              occupancy at which the full flag  8
+                            sets
+full flag                   bit 3 of the queue's 4-bit count  1 flop
+credit loop                 request to returned credit        6 to 7
+                                                              cycles
+==========================  ================================  ========
+
+Because the credits exceed the credit loop, one lane alone can keep a bank busy
+in every cycle. In steady state a queue holds the lane's 12 credits less those
+in transit, which are the queue's drain rate times the loop. A lane alone in a
+bank drains at one entry per cycle and leaves six or seven credits in transit,
+so its queue stays at five or six entries, below the flag. Two or more lanes
+that share a bank drain at half a cycle or less, leave three or four credits in
+transit and fill their queues past eight. The full flag therefore sets under
+contention, which is where respin B1 acts (section 12.2). The flag is a single
+register bit (``u_bank.queue_full[j]`` or a name of the same form) so that the
+B1 change can use it without logic ahead of it. The A0 arbiter does not read
+it.
+
+3.3 Bank arbiter
+----------------
+
+Each bank arbiter is round-robin with a one-hot pointer. It grants and updates
+its pointer in the same cycle, and after granting lane j the lane after j has
+priority. Each grant pops the queue, returns a registered credit to the lane,
+and starts the offset table read. The loop keeps at least 300 ps of setup slack
+at A0 sign-off, because respin B1 adds logic to it.
+
+3.4 Head buffers
+----------------
+
+Each lane pushes its complete reorder heads into a three-entry head buffer at
+the top, under credits, and starts with three credits after reset. The packer
+pops the four head buffers together and bypasses a buffer while it is empty. A
+credit returns from the packer's pop through a register at the top and the
+tile's input register, so the lane can push again three cycles after it spent
+the credit. Three entries therefore keep one row per cycle. A pop signal sent
+back into the tiles instead would close a two-cycle loop and halve the peak
+rate (Platypus-DMU design review, R6).
+
+3.5 Output FIFO and output stage
+--------------------------------
+
+The packer writes each row into the 64-row FIFO, whose eight
+``fakeregfile_64x64`` macros each hold 64 bits of the 512-bit row. The output
+stage is a two-entry skid buffer, so ``m_rows_tready`` loads only registers
+and never reaches the FIFO read enable in the same cycle. When the FIFO is full
+the packer holds, the head buffers and reorder buffers fill, and the input
+stops once ``ROB_DEPTH`` rows are in flight. No row is dropped.
+
+4 Cache
+=======
+
+Each lane has a 2-way, 64-set cache in one ``fakeram7_64x256``. The set is
+``index[5:0]`` and the tag ``index[11:6]``. One macro word holds both ways of a
+set in the layout below.
+
+====================  ==============================
+Bits of way w         Contents
+====================  ==============================
+128w+95 to 128w       value, byte 0 in the low byte
+128w+99 to 128w+96    length
+128w+105 to 128w+100  tag
+128w+127 to 128w+106  zero
+====================  ==============================
+
+The valid bits (two per set) and one LRU bit per set are flip-flops, which lets
+a load clear every valid bit in one cycle. A fill goes into an invalid way, way
+0 first, or else into the LRU way.
+
+The macro has one write enable and no bit mask, so a fill writes both ways of
+its set. A fill is therefore a read-modify-write. It reads the set in one cycle
+without a lookup, and writes the set back in the next cycle without a lookup,
+with the new way beside the other way as just read. One fill register holds it.
+Lookups have the macro first, and a fill waits for lookup-free cycles. A newer
+response replaces an older fill that has not yet read its set. While a fill has
+read its set and not yet written it, newer responses are not filled. When
+several responses arrive in one cycle, the one from the lowest bank number is
+filled. A response that is not filled still completes its reorder slot, so the
+only visible effect is a later miss that would otherwise have hit. A blind fill
+would write back the other way's old contents and could mark an entry of a
+replaced dictionary valid (Platypus-DMU design review, R1).
+
+5 Dictionary layout
+===================
+
+The dictionary has 4,096 entries. Entry e is held in bank ``e[1:0]``, which
+holds 1,024 entries.
+
+The offset table of a bank is one ``fakeram_256x128``. Word ``e[11:4]`` holds
+four 32-bit fields, one for each entry of the word, and field ``e[3:2]`` gives
+the entry's byte offset in the bank's heap and its length.
+
+The heap of a bank is 8,192 bytes in 512 words of 16 bytes, spread over two
+``fakeram_256x128``. Word W is held in the even macro when W is even and in the
+odd macro when W is odd, at macro address ``W[8:1]``. A value starts at any
+byte and is at most 12 bytes long. It lies within words W and W + 1, where W
+is ``offset[12:4]``. These two words always sit in different macros, so the
+bank reads both in one cycle and the rotator takes 12 bytes from the 32-byte
+window starting at ``offset[3:0]``. Bytes at and beyond the length are zero. A
+value may run from word 511 into word 0.
+
+The bit formats of the offset fields, the heap bytes and the load beats are
+given in Platypus-DMU interface, section 3.
+
+6 Queries and loads
+===================
+
+A query is a run of code beats that ends with a beat with ``s_codes_tlast``. A
+dictionary load is taken only between queries, and a lookup never meets a load
+write on a macro. After the last beat of a query the codes port is held not
+ready for at least one cycle, in which the block samples ``s_load_tvalid``. A
+waiting load blocks further code beats. Its beats are accepted once no row is
+in flight and no miss or fill is pending in any tile (the tiles'
+``fill_pending`` outputs), and code beats resume after its last beat. A load
+that arrives during a query waits for the query's last beat. A code stream
+therefore cannot keep a load out past one query (Platypus-DMU design review,
+R7).
+
+The load path registers each beat and sends it to the tile of the beat's bank
+as one table write. On the first beat of a load every lane clears all its
+cache valid bits.
+
+Each lane uses a core-domain copy of its column base. The copies, and
+``CONTROL.ENABLE``, are taken when the first beat of a query is accepted and
+hold for the whole query. A control write or a control reset never changes the
+bases of a running query (Platypus-DMU design review, R8). The cycle rules of
+queries, loads and base copies are given in Platypus-DMU interface, sections 5
+and 6.
+
+7 Resets
+========
+
+Each raw reset passes through a synchronizer of three plain flip-flops of its
+own domain, without asynchronous clear (``u_reset_sync`` for ``rst_n`` and
+``u_ctl_reset_sync`` for ``ctl_rst_n``). Assertion and release therefore both
+reach the logic on a clock edge of its domain, and all logic uses synchronous
+reset. An asynchronous assertion into synchronously reset logic could reach
+different flops in different cycles and corrupt a domain that is running
+(Platypus-DMU design review, C2). The ASAP7 scan flops have no reset pin, which
+also rules out asynchronous reset in the logic. The core synchronizer's output
+drives each tile's ``rst_n`` port and is registered once inside the tile. The
+synchronizer flops are the only flops that are not scan flops.
+
+A core reset alone empties the datapath and keeps the control registers. A
+control reset alone returns the control registers to their defaults and
+leaves the rows in flight and the base copies alone, and its cleared
+``CONTROL.ENABLE`` holds new queries until firmware sets it again. The visible
+effect of each reset is given in Platypus-DMU interface, section 7.
+
+8 Clocking
+==========
+
+8.1 Clocks
+----------
+
+The two clocks are listed below. Both come in on their own pins, and the block
+holds no divider.
+
+===========  ==========  ===============================================
+Clock        Period      Relation
+===========  ==========  ===============================================
+``clk``      0.943 ns    core clock, 1.0604 GHz
+``ctl_clk``  1.886 ns    ``clk`` divided by 2 outside the block, edge
+                         aligned with ``clk`` at the pins
+===========  ==========  ===============================================
+
+The uncertainty is 30 ps for setup and 8 ps for hold. ``ctl_clk`` is a
+generated clock of ``clk``, so paths between the domains are timed as
+synchronous paths and need no synchronizer. The control registers reach the
+core only as the base copies and the enable, and the core values reach the
+control block only through the register read path. In the shift mode every
+clock runs at 10 ns (100 MHz).
+
+8.2 Insertion delay and skew
+----------------------------
+
+The insertion delay from the ``clk`` pin to any sink is at most 595 ps at the
+slow corner, and from the ``ctl_clk`` pin at most 714 ps. Skew is at most
+100 ps for each clock, measured flat across both levels.
+
+The ``clk`` budget is split between the levels as calculated below.
+
+=========================================  =========
+Item                                       Delay
+=========================================  =========
+top, ``clk`` pin to the tile clock pins    250 ps
+tile, clock pin to its sinks               280 ps
+sum                                        530 ps
+sum with a 5% late derate                  556.5 ps
+budget                                     595 ps
+margin                                     38.5 ps
+=========================================  =========
+
+The top's own ``clk`` sinks are balanced to the tiles' sinks. ``ctl_clk``
+reaches only the control block in the north channel near its pin. The whole 714
+ps is the top's. The control sinks are built to the same insertion as the core
+sinks, because the two domains exchange data as synchronous paths. The tree is
+never skewed to help a path.
+
+8.3 No clock gates in A0
+------------------------
+
+A0 has no clock gates. The 100 ps skew is measured flat across both levels,
+and the clock tree builder balances gated branches only coarsely, so a gated
+branch would spend skew that the two-level budget does not have. The clock
+tree is also frozen for the metal-only respin, and spare flops must sit on
+clock leaves that run. Power is not a target that gating would serve.
+
+9 Floorplan
+===========
+
+9.1 Tile size
+-------------
+
+The tile is square at 53% utilization, counting standard cells and macros over
+the core. Its side follows from the areas below. The standard-cell area is an
+estimate, and the first synthesis sets the figure.
+
+======================================================  ==========
+Item                                                    Area
+======================================================  ==========
+cache, ``fakeram7_64x256``, 33.25 x 46.80 um            1,556 um2
+tables, three ``fakeram_256x128``, 16.72 x 84.00 um     4,213 um2
+macros                                                  5,769 um2
+logic after scan, clock tree and repair                 3,400 um2
+spare cells, 3% of 3,400 um2                            102 um2
+standard cells                                          3,502 um2
+core at 53%, (5,769 + 3,502) / 0.53                     17,492 um2
+side, square root                                       132.3 um
+======================================================  ==========
+
+The tile's core is 132 x 132 um (17,424 um2, 53.2%).
+
+9.2 Tile placement
+------------------
+
+The tile is drawn as the north-west copy. Its interface pins lie on its east
+and south edges within about 60 um of the south-east corner, which faces the
+die centre in every copy. The busiest buses (responses from the other banks,
+requests and the lane output) use the east edge, which faces a north-south arm
+of the centre cross in every copy. The macros sit along the north and west
+edges with their pins, which all lie on M4 on one long edge, toward the tile's
+centre. The offset table and the two heap macros form the bank column
+(3 x 16.72 = 50.2 um wide, 84 um tall), with the heap pair facing each other
+across the rotator. The cache sits north of the lane. The reorder buffer, the
+pending misses, the queues and the response register sit in the south-east
+quadrant. The tile routes on M1 to M6 and brings its supply pins out on M6.
+
+9.3 Top array and die
+---------------------
+
+The top places the tiles as a 2x2 array with the orientations below. The four
+interface corners meet at the die centre.
+
+===========  ===========  ===========
+Tile         Position     Orientation
+===========  ===========  ===========
+``u_tile0``  north-west   R0
+``u_tile1``  north-east   MY
+``u_tile2``  south-west   MX
+``u_tile3``  south-east   R180
+===========  ===========  ===========
+
+Every gap between tiles, and between a tile and the die edge, is a channel of
+at most 12 um. The die side is 3 x 12 + 2 x 132 = 300 um, and the die is about
+300 x 300 um (90,000 um2). A wider strip on one side breaks the channel limit
+(Platypus-DMU design review, R5).
+
+The channels take 90,000 - 4 x 17,424 = 20,304 um2. The top's own content is
+estimated at 2,670 um2 of standard cells (16,000 cells at the tile's average of
+3,502 / 21,000 = 0.167 um2), 80 um2 of spare cells and 1,873 um2 of FIFO macros
+(eight of 8.36 x 28.00 um), together 4,620 um2 or 23% of the channel area. The
+rest is left to the wiring, which sets the channel sizes. The top's contents
+are placed by region as listed below.
+
+=============  ============================================================
+Region         Contents
+=============  ============================================================
+west channel   code and load pins spread along the west edge, input stage
+centre cross   crossbar repeaters, head buffers and the packer, where the
+               interface corners meet
+north channel  control block, AXI4-Lite pins, ``clk`` and ``ctl_clk`` pins
+               near the middle of the north edge, part of the packed row
+east channel   FIFO macros with standard-cell pockets between them, FIFO
+               control and output stage, row pins along the east edge
+south channel  part of the packed row, spare-cell clusters
+=============  ============================================================
+
+The top routes on M1 to M7. M7 runs north to south over the tiles and carries
+the supply straps that feed the tiles' M6 supply pins.
+
+9.4 Channel capacity
+--------------------
+
+The tiles block M1 to M6 and M7 runs north to south only, so every east-west
+wire of the top stays in a channel, on M2, M4 or M6. The capacity of a 12 um
+channel is calculated below, assuming rails on M1 and M2 in every 0.27 um row
+and M6 strap pairs (2 x 0.288 um) every 4.32 um as in the ASAP7 reference
+grid.
+
+===================================================  =======  ======
+Item                                                 Pitch    Tracks
+===================================================  =======  ======
+M2 tracks in 12 um                                   36 nm    333
+less one M2 rail per 0.27 um row                              -44
+M4 tracks                                            48 nm    250
+M6 tracks                                            64 nm    187
+less M6 straps (about 12 tracks per 4.32 um)                  -33
+free tracks                                                   693
+usable after the global router's 25% reduction                520
+===================================================  =======  ======
+
+The packed row needs 512 data wires, and 578 with its keeps, valid and last,
+besides the crossbar and control traffic in the same channel. A 12 um east arm
+cannot carry it (Platypus-DMU design review, R4). The packed row is therefore
+split from the centre over the east arm of the centre cross and, north and
+south on M7 and the vertical layers of the centre arm, over the north and south
+channels to the east channel. The global route of the first top placement sets
+the split and records each channel's overflow.
+
+9.5 FIFO macros
+---------------
+
+A ``fakeregfile_64x64`` is 8.36 um wide and carries its 208 signal pins on M4
+along one 28 um edge. Upright in a 12 um channel it leaves 3.6 um beside that
+edge, about 100 M3 and 75 M5 tracks before reductions, which is less than its
+own pins need. A single column of eight macros (1,664 pins) cannot escape, so
+the macros are spread along the east channel with pockets of standard cells
+between them that hold each macro's slice of the FIFO write data and of the
+output stage. Where the east channel lacks room, macros near the east edge are
+turned to lie along the north and south channels. The global route of the
+first placement chooses between these arrangements.
+
+10 Power
+========
+
+Static IR drop is at most 2% per rail, which is 12.6 mV at 0.63 V. The drops of
+the two levels add, because the tiles' M6 supply pins are fed through the top's
+M7 straps. The budget is therefore shared as 1.0% (6.3 mV) in the tile and 1.0%
+(6.3 mV) in the top.
+
+The macro powers used for the IR analysis are given below.
+
+=====================  ==========  =====  ==========
+Macro                  Power each  Count  Total
+=====================  ==========  =====  ==========
+``fakeram_256x128``    2.5 mW      12     30.0 mW
+``fakeram7_64x256``    2.0 mW      4      8.0 mW
+``fakeregfile_64x64``  0.8 mW      8      6.4 mW
+total                                     44.4 mW
+=====================  ==========  =====  ==========
+
+A tile's macros take 9.5 mW (15.1 mA at 0.63 V) and the top's 6.4 mW
+(10.2 mA). The standard-cell power is taken from the activity of the sustained
+workload run. SLVT cells are at most 32% of the cells at each level.
+
+11 Test
+=======
+
+11.1 Scan
+---------
+
+Every flip-flop outside the reset synchronizers is a scan flop. A chain holds
+flops of one clock domain only and at most about 1,000 flops. Each tile has
+five chains and the top has 28 scan inputs and 28 scan outputs.
+
+The tile's flops are estimated at about 3,800: the reorder buffer
+(16 x 101 = 1,616), the lane queues (4 x 12 x 14 = 672), the return registers
+(4 x 105 = 420), the pending-miss FIFO (16 x 16 = 256), the cache valid and LRU
+bits (192) and about 600 pipeline flops. Five chains then hold about 760 flops
+each, and stay under 1,000 at a ``ROB_DEPTH`` of 18. The top's core-domain
+flops are estimated at about 4,700 (head buffers 1,212, output stage 1,156,
+packer about 1,500, crossbar, input, load and counter registers about 800),
+which needs five chains, and the control domain needs one of its own. The
+scan insertion report gives the counts.
+
+The chain mapping at the top is given below.
+
+==========================================  =================================
+Top ports                                   Chain
+==========================================  =================================
+``scan_in[5k+i]`` and ``scan_out[5k+i]``    chain i of ``u_tile<k>``, with
+                                            k = 0 to 3 and i = 0 to 4
+``scan_in[27:20]`` and ``scan_out[27:20]``  the top's own chains, one domain
+                                            each
+==========================================  =================================
+
+11.2 Modes
+----------
+
+The block has a functional mode ``func`` and a shift mode ``shift`` with every
+clock at 10 ns. Since no chain crosses between the clocks, shift needs no
+lock-up latches.
+
+12 Spare cells and respin B1
+============================
+
+12.1 Spare cells
+----------------
+
+Spare-cell clusters take 3% of the standard-cell area at each level, about
+102 um2 in each tile and 80 um2 at the top, and every flop lies within 30 um of
+a cluster. Spare flops sit on the existing clock leaves and scan chains from A0
+on.
+
+In the tile a square grid of sites at a pitch of at most 30 x 1.414 = 42.4 um
+covers every point within 30 um. Four sites per side at 33 um give 16 sites,
+and a site that falls on a macro moves to the macro's edge or is dropped where
+no flop lies within its reach. At the top the flops lie in channels at most
+12 um wide, so a flop is at most 6 um from the channel's centre line and sites
+along a channel may be up to 2 x (30^2 - 6^2)^0.5 = 58.8 um apart.
+
+A cluster sits beside each bank arbiter, beside the FIFO occupancy counter and
+beside the status register's read path. Each of these holds at least two scan
+flops and 30 gates of the kinds the B1 changes need (inverters, NAND2, NOR2,
+AOI and OAI cells).
+
+12.2 Respin B1
+--------------
+
+Revision B1 changes metal and vias only. A0 ships without both changes. Each
+change stays under 30 gates and uses spare cells only. No cell is added,
+moved or resized, and the clock tree stays as it is. An XOR of the B1 layout
+against A0 shows differences only on metal and via layers.
+
+Change 1, at each bank, lets a lane queue whose full flag is set win ahead of
+round-robin order. Among several full queues round-robin order holds, and the
+pointer is updated as before. It masks the arbiter's requests with the full
+flags when any flag is set, which is an OR of four flags and four
+multiplexers, about 12 gates per bank. It lands on the arbiter loop, which
+keeps its 300 ps of slack for it (section 3.3). Because the credits exceed the
+full threshold (section 3.2), a queue fills under contention and the change
+has an effect (Platypus-DMU design review, C1).
+
+Change 2 makes STATUS bit 8 a sticky flag, set in any ``clk`` cycle in which
+``FIFO_LEVEL`` is 56 or more and cleared by a write of one to bit 8. The FIFO
+count is in the core domain and the status register in the control domain, so
+the sticky bit is a core-clock spare flop. A register write strobe lasts one
+``ctl_clk`` cycle, which is two ``clk`` cycles. A second spare flop delays the
+strobe, and the clear acts only in the strobe's first ``clk`` cycle, so a level
+event in its second cycle is kept (Platypus-DMU design review, C3). A set in
+the clearing cycle wins over the clear. The bit is cleared by the synchronized
+control reset and not by the core reset. The estimate is two flops and about 13
+gates: two for the compare with 56, four for the address decode, two for the
+first-cycle detect, three for the set and clear, and two for the reset and the
+read path.
+
+The visible behaviour of both changes is given in Platypus-DMU interface,
+section 9.
+
+13 Model checking
+=================
+
+The query and load rules, the queue credits, the fills and the reorder order
+are model-checked in Murphi before the lane and bank RTL is written, at the
+smallest size at which requests collide. The message model treats a message
+that a state does not expect as an error. The lane pipeline model follows the
+lane cycle by cycle with its tables and only the stalls and bypasses stated
+here. Both check ownership, data, order and deadlock.
+
+.. open: findings of the message and lane pipeline models, the decisions they
+   forced, and what each model leaves out, from the model runs
