@@ -22,70 +22,100 @@ module dmu_output_stage (
   output logic [1:0]   held
 );
 
-  logic         out_valid;
-  logic         skid_valid;
-  logic [511:0] skid_data;
-  logic         skid_last;
-  logic [511:0] next_data;
-  logic [6:0]   row_bytes;
-  logic [63:0]  next_keep;
-  logic         accept;
+  localparam int ENTRIES       = 2;
+  localparam int SELECT_COPIES = 16;
+  localparam int DATA_SLICE    = 512 / SELECT_COPIES;
+  localparam int KEEP_SLICE    = 64 / SELECT_COPIES;
+
+  logic [ENTRIES-1:0][511:0] entry_data;
+  logic [ENTRIES-1:0][63:0]  entry_keep;
+  logic [ENTRIES-1:0]        entry_last;
+  logic [ENTRIES-1:0]        entry_valid;
+  logic                      write_pointer;
+  logic [ENTRIES-1:0]        load;
+  logic [6:0]                row_bytes;
+  logic [63:0]               in_keep;
+  logic                      sent;
+
+  // Every copy of the read pointer drives one slice of the output multiplexer.
+  // Each copy toggles from its own value, so synthesis cannot merge them.
+  (* keep *) logic [SELECT_COPIES-1:0] read_pointer;
 
   // Keeps from the fixed part
-  // Offset plus length of column 3 is the byte count of the row, so the keeps
-  // are derived from the row that loads the output register and never stored.
-  assign next_data = skid_valid ? skid_data : in_data;
-  assign row_bytes = 7'(next_data[87:80]) + 7'(next_data[95:88]);
+  // Offset plus length of column 3 is the byte count of the row.
+  assign row_bytes = 7'(in_data[87:80]) + 7'(in_data[95:88]);
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      next_keep[i] = (7'(i) < row_bytes);
+      in_keep[i] = (7'(i) < row_bytes);
     end
   end
 
-  assign in_ready = ~skid_valid;
-  assign accept   = in_valid & in_ready;
+  // Entry loading
+  // A row is taken only into the entry at the write pointer, and only while
+  // the registered valid of that entry is low, so m_rows_tready reaches
+  // neither in_ready nor the entry enables.
+  assign in_ready = ~entry_valid[write_pointer];
 
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_load
+    assign load[entry] = in_valid & ~entry_valid[entry] & (write_pointer == 1'(entry));
+  end
+
+  // Handshake
   // The valid is masked by the synchronised reset so that it is low in the
   // first cycle of reset, before its register has been cleared.
-  assign m_rows_tvalid = out_valid & reset_n;
-  assign row_sent      = m_rows_tvalid & m_rows_tready;
-  assign held          = 2'(out_valid) + 2'(skid_valid);
+  assign m_rows_tvalid = entry_valid[read_pointer[0]] & reset_n;
+  assign sent          = m_rows_tvalid & m_rows_tready;
+  assign row_sent      = sent;
+  assign held          = 2'(entry_valid[0]) + 2'(entry_valid[1]);
 
   // Control
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_valid    <= 1'b0;
-      skid_valid   <= 1'b0;
-      m_rows_tkeep <= '0;
-      m_rows_tlast <= 1'b0;
+      entry_valid   <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= '0;
     end
-    else if (!out_valid || m_rows_tready) begin
-      out_valid  <= skid_valid | accept;
-      skid_valid <= 1'b0;
-      if (skid_valid || accept) begin
-        m_rows_tkeep <= next_keep;
-        m_rows_tlast <= skid_valid ? skid_last : in_last;
+    else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (load[entry]) begin
+          entry_valid[entry] <= 1'b1;
+        end
+        else if (sent && read_pointer[0] == 1'(entry)) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
+      write_pointer <= write_pointer ^ (|load);
+      for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+        read_pointer[copy] <= read_pointer[copy] ^ sent;
       end
     end
-    else if (accept) begin
-      skid_valid <= 1'b1;
+  end
+
+  // Entries
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (load[entry]) begin
+        entry_data[entry] <= in_data;
+        entry_keep[entry] <= in_keep;
+        entry_last[entry] <= in_last;
+      end
     end
   end
 
-  // Data
-  always_ff @(posedge clk) begin
-    if ((!out_valid || m_rows_tready) && (skid_valid || accept)) begin
-      m_rows_tdata <= next_data;
-    end
+  // Output multiplexer
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : gen_slice
+    assign m_rows_tdata[DATA_SLICE*copy+:DATA_SLICE] = entry_data[read_pointer[copy]][DATA_SLICE*copy+:DATA_SLICE];
+    assign m_rows_tkeep[KEEP_SLICE*copy+:KEEP_SLICE] = entry_keep[read_pointer[copy]][KEEP_SLICE*copy+:KEEP_SLICE];
   end
 
-  // The skid copy follows the input while empty, to keep m_rows_tready off its enables
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
-      skid_data <= in_data;
-      skid_last <= in_last;
-    end
-  end
+  assign m_rows_tlast = entry_last[read_pointer[0]];
+
+  // Invariants
+  pointers_agree: assert property (@(posedge clk) disable iff (!reset_n)
+    read_pointer == '0 || read_pointer == '1);
+
+  stable_while_stalled: assert property (@(posedge clk) disable iff (!reset_n)
+    m_rows_tvalid && !m_rows_tready |=> m_rows_tvalid && $stable(m_rows_tdata) && $stable(m_rows_tkeep) && $stable(m_rows_tlast));
 
 endmodule

@@ -30,17 +30,28 @@ module dmu_packer
   localparam int VARIABLE_WIDTH = 4 * VALUE_WIDTH;
   localparam int RESERVE_WIDTH  = 7;
   localparam int FIFO_ROWS      = 64;
+  localparam int PAIRS          = 2;
+  localparam int PAIR_STAGES    = LENGTH_WIDTH;
+  localparam int PAIR_COPIES    = 3;
+  localparam int AREA_STAGES    = 5;
+  localparam int AREA_COPIES    = 8;
 
   // Stage 1: heads
   logic [VALUE_WIDTH-1:0]  s1_value  [LANES];
   logic [LENGTH_WIDTH-1:0] s1_length [LANES];
+
+  // Each copy of a shift amount drives one slice of every shifter stage, to
+  // keep the fan-out of any flop near 64. The copies have equal inputs and
+  // must not be merged in synthesis.
+  (* keep *) logic [PAIRS-1:0][PAIR_COPIES-1:0][PAIR_STAGES-1:0] s1_pair_shift;
+  logic [PAIR_WIDTH-1:0]   pair_shifted [PAIRS];
 
   // Stage 2: value pairs and prefix sum
   logic                    s2_valid;
   logic [PAIR_WIDTH-1:0]   s2_low;
   logic [PAIR_WIDTH-1:0]   s2_high;
   logic [LENGTH_WIDTH-1:0] s2_length [LANES];
-  logic [4:0]              s2_position2;
+  (* keep *) logic [AREA_COPIES-1:0][AREA_STAGES-1:0] s2_position2;
   logic [5:0]              s2_position3;
   logic                    s2_last;
 
@@ -90,6 +101,41 @@ module dmu_packer
       s1_value[lane]  <= head_value[VALUE_WIDTH*lane+:VALUE_WIDTH];
       s1_length[lane] <= head_length[LENGTH_WIDTH*lane+:LENGTH_WIDTH];
     end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      for (int copy = 0; copy < PAIR_COPIES; copy++) begin
+        s1_pair_shift[pair][copy] <= head_length[LENGTH_WIDTH*2*pair+:LENGTH_WIDTH];
+      end
+    end
+  end
+
+  // Pair shifters
+  // A value pair is the first value of the pair with the second shifted past
+  // it. The shift runs by stages of 8, 16, 32 and 64 bits.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : gen_pair
+    for (genvar stage = 0; stage < PAIR_STAGES; stage++) begin : gen_stage
+      localparam int STEP = 8 << stage;
+      localparam int USED = (VALUE_WIDTH + 2 * STEP - 8 < PAIR_WIDTH) ? VALUE_WIDTH + 2 * STEP - 8 : PAIR_WIDTH;
+
+      logic [PAIR_WIDTH-1:0] source;
+      logic [PAIR_WIDTH-1:0] shifted;
+      logic [PAIR_WIDTH-1:0] result;
+
+      if (stage == 0) begin : gen_first
+        assign source = PAIR_WIDTH'(s1_value[2*pair+1]);
+      end
+      else begin : gen_next
+        assign source = gen_stage[stage-1].result;
+      end
+
+      assign shifted = source << STEP;
+
+      for (genvar j = 0; j < PAIR_WIDTH; j++) begin : gen_bit
+        localparam int COPY = (j < USED) ? j * PAIR_COPIES / USED : 0;
+        assign result[j] = s1_pair_shift[pair][COPY][stage] ? shifted[j] : source[j];
+      end
+    end
+
+    assign pair_shifted[pair] = gen_stage[PAIR_STAGES-1].result;
   end
 
   // Stage 2
@@ -105,16 +151,42 @@ module dmu_packer
   end
 
   always_ff @(posedge clk) begin
-    s2_low       <= PAIR_WIDTH'(s1_value[0]) | (PAIR_WIDTH'(s1_value[1]) << {s1_length[0], 3'b000});
-    s2_high      <= PAIR_WIDTH'(s1_value[2]) | (PAIR_WIDTH'(s1_value[3]) << {s1_length[2], 3'b000});
+    s2_low       <= PAIR_WIDTH'(s1_value[0]) | pair_shifted[0];
+    s2_high      <= PAIR_WIDTH'(s1_value[2]) | pair_shifted[1];
     s2_length    <= s1_length;
-    s2_position2 <= 5'(s1_length[0]) + 5'(s1_length[1]);
     s2_position3 <= 6'(s1_length[0]) + 6'(s1_length[1]) + 6'(s1_length[2]);
     s2_last      <= retired_last;
+    for (int copy = 0; copy < AREA_COPIES; copy++) begin
+      s2_position2[copy] <= 5'(s1_length[0]) + 5'(s1_length[1]);
+    end
   end
 
   // Stage 3
-  assign variable_area = VARIABLE_WIDTH'(s2_low) | (VARIABLE_WIDTH'(s2_high) << {s2_position2, 3'b000});
+  // The high pair moves past the low pair by stages of 8 to 128 bits.
+  for (genvar stage = 0; stage < AREA_STAGES; stage++) begin : gen_area_stage
+    localparam int STEP = 8 << stage;
+    localparam int USED = (PAIR_WIDTH + 2 * STEP - 8 < VARIABLE_WIDTH) ? PAIR_WIDTH + 2 * STEP - 8 : VARIABLE_WIDTH;
+
+    logic [VARIABLE_WIDTH-1:0] source;
+    logic [VARIABLE_WIDTH-1:0] shifted;
+    logic [VARIABLE_WIDTH-1:0] result;
+
+    if (stage == 0) begin : gen_first
+      assign source = VARIABLE_WIDTH'(s2_high);
+    end
+    else begin : gen_next
+      assign source = gen_area_stage[stage-1].result;
+    end
+
+    assign shifted = source << STEP;
+
+    for (genvar j = 0; j < VARIABLE_WIDTH; j++) begin : gen_bit
+      localparam int COPY = (j < USED) ? j * AREA_COPIES / USED : 0;
+      assign result[j] = s2_position2[COPY][stage] ? shifted[j] : source[j];
+    end
+  end
+
+  assign variable_area = VARIABLE_WIDTH'(s2_low) | gen_area_stage[AREA_STAGES-1].result;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -137,7 +209,7 @@ module dmu_packer
     row_data[47:40]   <= 8'(s2_length[0]);
     row_data[55:48]   <= 8'd16 + 8'(s2_length[0]);
     row_data[63:56]   <= 8'(s2_length[1]);
-    row_data[71:64]   <= 8'd16 + 8'(s2_position2);
+    row_data[71:64]   <= 8'd16 + 8'(s2_position2[0]);
     row_data[79:72]   <= 8'(s2_length[2]);
     row_data[87:80]   <= 8'd16 + 8'(s2_position3);
     row_data[95:88]   <= 8'(s2_length[3]);
