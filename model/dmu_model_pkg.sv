@@ -434,6 +434,65 @@ package dmu_model_pkg;
   endclass
 
   // ==========================================================================
+  // Cache contents
+  // ==========================================================================
+
+  // Valid bits, tags and LRU bit of every lane's cache, for lookups made one
+  // at a time on an idle block, so that every fill is written before the
+  // next lookup. Under traffic a fill can be delayed or dropped, and the
+  // prediction then no longer holds.
+  class dmu_cache_model;
+
+    bit       valid        [LANES][CACHE_SETS][2];
+    bit [5:0] tag          [LANES][CACHE_SETS][2];
+    bit       least_recent [LANES][CACHE_SETS];
+
+    function new();
+      clear();
+      for (int k = 0; k < LANES; k++)
+        for (int s = 0; s < CACHE_SETS; s++)
+          least_recent[k][s] = 1'b0;
+    endfunction
+
+    // A load clears the valid bits and leaves the LRU bits.
+    function void clear();
+      for (int k = 0; k < LANES; k++)
+        for (int s = 0; s < CACHE_SETS; s++)
+          for (int w = 0; w < 2; w++)
+            valid[k][s][w] = 1'b0;
+    endfunction
+
+    // Returns 1 for a hit. A miss fills an invalid way, way 0 first, or else
+    // the LRU way, and the other way becomes the LRU one.
+    function bit lookup(int lane, int index);
+      int set;
+      int victim;
+      bit [5:0] index_tag;
+
+      set       = index % CACHE_SETS;
+      index_tag = 6'((index % ENTRIES) / CACHE_SETS);
+      for (int w = 0; w < 2; w++) begin
+        if (valid[lane][set][w] && tag[lane][set][w] == index_tag) begin
+          least_recent[lane][set] = (w == 0);
+          return 1'b1;
+        end
+      end
+
+      if (!valid[lane][set][0])
+        victim = 0;
+      else if (!valid[lane][set][1])
+        victim = 1;
+      else
+        victim = least_recent[lane][set] ? 1 : 0;
+      valid[lane][set][victim] = 1'b1;
+      tag[lane][set][victim]   = index_tag;
+      least_recent[lane][set]  = (victim == 0);
+      return 1'b0;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
   // Register file
   // ==========================================================================
 

@@ -34,6 +34,10 @@ module dmu_tb;
   localparam int LOG_LIMIT         = 20;
   localparam int SAMPLE_LEAD_PS    = 10;
   localparam int CYCLE_LIMIT       = 40000;
+  localparam int HIT_LATENCY       = 12;
+  localparam int CONTENTION_ROWS   = 24;
+  localparam int POLICY_ROWS       = 40;
+  localparam int POLICY_TAGS [6]   = '{1, 2, 1, 3, 1, 2};
 
   typedef enum int {
     SINK_READY,
@@ -207,6 +211,7 @@ module dmu_tb;
   bit                probe_mode      = 1'b0;
   int                probe_latency   = -1;
   int                probe_rows      = 0;
+  int                last_latency    = -1;
   bit                record_rows     = 1'b0;
   longint            row_cycles[$];
 
@@ -383,7 +388,8 @@ module dmu_tb;
     string  text;
     int     shown;
 
-    latency = int'(cycle - accepted_at);
+    latency      = int'(cycle - accepted_at);
+    last_latency = latency;
     if (probe) begin
       probe_rows++;
       if (latency > probe_latency)
@@ -2338,6 +2344,175 @@ module dmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: contention
+  // ==========================================================================
+
+  // A row in which lane L alone misses into bank B leaves the bank's pointer
+  // just past lane L. In the burst that follows, lane L is served last of the
+  // four, so its queue takes every credit the lane holds before it drains.
+  task automatic test_contention();
+    dmu_dictionary dictionary;
+    indices_t      rows[$];
+    indices_t      row;
+    longint        started;
+
+    start_block();
+    program_block('0, 1'b1);
+    dictionary = new_dictionary(3);
+    window_load(dictionary, 12'h200, 2048);
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int late = 0; late < LANES; late++) begin
+        // pointer past the late lane
+        for (int k = 0; k < LANES; k++)
+          row[k] = 12'(take_cold(k, (k == late) ? bank : (bank + 1) % BANKS));
+        rows.delete();
+        rows.push_back(row);
+        send_rows(rows, 1'b1, 0, 0);
+        wait_idle();
+
+        // four lanes streaming misses into the bank
+        rows.delete();
+        for (int i = 0; i < CONTENTION_ROWS; i++) begin
+          for (int k = 0; k < LANES; k++)
+            row[k] = 12'(take_cold(k, bank));
+          rows.push_back(row);
+        end
+        started = cycle;
+        send_rows(rows, 1'b1, 0, 0);
+        wait_idle();
+        if (late == 0)
+          $display("NOTE four lanes into bank %0d: %0d rows in %0d cycles", bank,
+                   CONTENTION_ROWS, cycle - started);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: cache_policy
+  // ==========================================================================
+
+  // Each row is sent alone and drains before the next, so every fill is
+  // written before the next lookup and the hits follow the LRU order.
+  task automatic policy_row(dmu_cache_model caches, indices_t row, inout int misses);
+    bit        hit_all;
+    bit [31:0] count;
+
+    hit_all = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      if (!caches.lookup(k, row[k])) begin
+        hit_all = 1'b0;
+        misses++;
+      end
+    end
+
+    send_row(row, 1'b1);
+    wait_idle();
+    idle(12);
+
+    if (hit_all && last_latency > HIT_LATENCY)
+      fail($sformatf("row of four cached entries %03h %03h %03h %03h took %0d cycles",
+                     row[0], row[1], row[2], row[3], last_latency));
+    axil_read(ADDRESS_MISS_COUNT, count);
+    if (count != 32'(misses))
+      fail($sformatf("MISS_COUNT reads %0d after rows sent one at a time, LRU order gives %0d",
+                     count, misses));
+  endtask
+
+  // A load of one beat must clear the caches on that beat. The beat is sent
+  // one cycle later on every other call after the first, so that successive
+  // loads lie both an odd and an even number of cycles apart.
+  int one_beat_loads = 0;
+
+  task automatic one_beat_load(bit [11:0] user, bit [127:0] data);
+    dmu_load_plan plan;
+    load_beat_t   beat;
+
+    idle(((one_beat_loads + 1) / 2) % 2);
+    one_beat_loads++;
+    plan      = new();
+    beat.user = user;
+    beat.data = data;
+    beat.last = 1'b1;
+    plan.beats.push_back(beat);
+    send_load(plan);
+    wait_load_done();
+  endtask
+
+  task automatic test_cache_policy();
+    dmu_dictionary  dictionary;
+    dmu_cache_model caches;
+    indices_t       row;
+    indices_t       previous;
+    int             set [LANES];
+    int             misses;
+    int             entry;
+    int             bank;
+    int             address;
+    bit [31:0]      count;
+    bit [31:0]      field;
+    bit [127:0]     word;
+
+    start_block();
+    program_block('0, 1'b1);
+    dictionary = new_dictionary(4);
+    window_load(dictionary, 12'h000, 1024);
+    caches = new();
+    axil_read(ADDRESS_MISS_COUNT, count);
+    misses = int'(count);
+
+    for (int k = 0; k < LANES; k++)
+      set[k] = 5 + 9 * k;
+
+    // A, B, A, C leaves A cached and B replaced
+    foreach (POLICY_TAGS[i]) begin
+      for (int k = 0; k < LANES; k++)
+        row[k] = 12'(set[k] + 64 * POLICY_TAGS[i]);
+      policy_row(caches, row, misses);
+    end
+
+    // four tags per set in a random order
+    for (int i = 0; i < POLICY_ROWS; i++) begin
+      previous = row;
+      for (int k = 0; k < LANES; k++)
+        row[k] = 12'(set[k] + 64 * (1 + int'(stimulus.below(4))));
+      if (i > 0 && stimulus.chance(30))
+        row = previous;
+      policy_row(caches, row, misses);
+    end
+
+    // one-beat loads over cached entries, heap word then offset word
+    for (int k = 0; k < LANES; k++) begin
+      entry = set[k] + 64 * 5;
+      while (model.value_length(entry) < 2)
+        entry += 64;
+      if (entry >= 1024)
+        abort_run($sformatf("bench error: no entry of two bytes or more in set %0d", set[k]));
+      for (int j = 0; j < LANES; j++)
+        row[j] = 12'((j == k) ? entry : set[j] + 64 * 6);
+      policy_row(caches, row, misses);
+      policy_row(caches, row, misses);
+
+      bank    = entry & 3;
+      field   = model.field_of(entry);
+      address = field_offset(field) >> 4;
+      word    = model.heap_word[bank][address] ^ {16{8'h5A}};
+      one_beat_load(heap_user(bank, address), word);
+      caches.clear();
+      policy_row(caches, row, misses);
+      policy_row(caches, row, misses);
+
+      word = model.offset_word[bank][(entry >> 4) & 255];
+      word[32 * ((entry >> 2) & 3) + 16 +: 4] = 4'd1;
+      one_beat_load(offset_user(bank, (entry >> 4) & 255, 1'b0), word);
+      caches.clear();
+      policy_row(caches, row, misses);
+      policy_row(caches, row, misses);
+    end
+    $display("NOTE %0d misses predicted from the LRU order", misses);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2402,6 +2577,8 @@ module dmu_tb;
       "ctl_reset"    : test_ctl_reset();
       "registers"    : test_registers();
       "backpressure" : test_backpressure();
+      "contention"   : test_contention();
+      "cache_policy" : test_cache_policy();
       default        : abort_run($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
