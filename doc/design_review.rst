@@ -10,8 +10,9 @@ reviewers who worked concrete cases through it and recomputed its budgets. It
 was then corrected, and the corrected plan was reviewed again. The table below
 lists every fault found, R1 to R9 from the first review and C1 to C3 from the
 second, with the fix now in the Platypus-DMU specification and the test or run
-that covers it. The Murphi models are named messages and lane pipeline, and
-the bench runs by their test names.
+that covers it. The Murphi models are named messages and lane pipeline, with
+their broken variants as in Platypus-DMU specification, section 13.4, and the
+bench runs by their test names.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ the bench runs by their test names.
      - high
      - A fill is a read-modify-write from one fill register in two
        lookup-free cycles, with the other way as just read.
-     - lane pipeline model, bench run fill_race
+     - lane pipeline model (variant M2-1), bench run fill_race
    * - R2
      - Lane 0 misses row r in a busy bank and row r+1 in an idle bank. Both
        banks answer lane 0 in the same cycle with no ready to hold one, a
@@ -38,7 +39,7 @@ the bench runs by their test names.
      - high
      - Each bank has its own response path to each lane, and the reorder
        buffer takes four responses and one hit per cycle.
-     - messages model, bench runs staggered and random
+     - messages model (variant M1-3), bench runs staggered and random
    * - R3
      - Column 0 repeats one code that misses in bank 2 for 20 rows. Four
        credits are spent in four rows, the credit loop is six to seven cycles,
@@ -48,7 +49,7 @@ the bench runs by their test names.
      - Pending-miss FIFO of ``ROB_DEPTH`` entries per lane, and queues at
        least as deep as the credit loop with the full flag in one count bit.
      - messages model, bench runs bank_stream (one lane and four lanes into
-       one bank) and random
+       one bank), contention and random
    * - R4
      - The tiles block M1 to M6 and M7 runs north to south only. The 12 um
        east arm has about 520 usable horizontal tracks, and the packed row
@@ -67,8 +68,8 @@ the bench runs by their test names.
        spread along the east channel, or laid along the north and south
        channels, with standard-cell pockets. A single column of eight macros
        cannot escape its 1,664 pins through 3.6 um and is excluded.
-     - floorplan check in CI for channel widths (not yet built), global route
-       of the first top placement (not yet run)
+     - floorplan check of the channel widths (not yet run), global route of
+       the first top placement (not yet run)
    * - R6
      - A lane output register is popped by a registered signal from the top.
        The next row appears two cycles later, so at most 0.5 rows per cycle
@@ -77,6 +78,7 @@ the bench runs by their test names.
      - Three-entry head buffer per lane at the top, filled under credits and
        bypassed when empty.
      - bench run workload, figure ``bench_rows_per_cycle`` at least 0.99
+       (0.9982 measured)
    * - R7
      - A code beat and the first load beat are accepted in one cycle. The row
        misses on cleared caches and reads tables being written, and the fills
@@ -86,8 +88,8 @@ the bench runs by their test names.
      - Loads only between queries. After a last beat the codes port is held
        for a cycle that samples the load, and a waiting load goes first once
        rows have drained.
-     - messages model, bench run load_race (load with a code beat in one
-       cycle, and in mid-query)
+     - messages model (variant M1-2), bench run load_race (load with a code
+       beat in one cycle, and in mid-query)
    * - R8
      - Column 1 has base 0x400 and rows stream. A control reset alone clears
        the base, and code 0x0123 reads entry 0x123 in place of 0x523 with no
@@ -114,8 +116,10 @@ the bench runs by their test names.
      - high
      - 12-entry queues under 12 credits with the full flag at 8 entries, so
        a queue passes the flag when lanes contend for its bank.
-     - bench run bank_stream (four lanes into one bank, flag seen set in
-       A0), B1 bench run bank_stream for the grant order (not yet built)
+     - unit bench ``bank_queue_tb`` (``make test-units``), in which each of
+       four contending lane queues reaches 11 of 12 entries and sets its flag
+       and a lane alone never holds more than one, B1 bench run bank_stream
+       for the grant order (not yet built)
    * - C2
      - A raw reset asserted asynchronously into logic with synchronous reset
        reaches flops in different cycles and can corrupt a domain that is
@@ -124,7 +128,8 @@ the bench runs by their test names.
      - Each raw reset passes through plain flops of its own domain, so both
        assertion and release are synchronous.
      - bench runs core_reset and ctl_reset with the reset asserted in
-       mid-traffic, four-state reset simulation
+       mid-traffic, crossings check of sign-off (not yet run on a layout),
+       four-state reset simulation (not yet built)
    * - C3
      - The register write strobe lasts two core cycles. A FIFO level event in
        the second cycle is erased by a write of one to sticky bit 8.
@@ -134,13 +139,14 @@ the bench runs by their test names.
      - B1 bench runs registers and backpressure (B1 bench, not yet built)
 
 The budgets review also found that ``m_rows_tready`` reaching the FIFO read
-enable left under 100 ps. The output stage is now a two-entry skid buffer, so
-``m_rows_tready`` loads only a register. The bench run backpressure and the
-rows port budget at sign-off cover it. The same review recomputed the tile
-side, the cache and heap read paths, each half of the packer's shifter, the
-clock insertion split, the arbiter loop slack and the spare-cell areas, and
-found them within budget.
+enable left under 100 ps. The output stage now has two entries used
+alternately, so ``m_rows_tready`` loads only the read pointer copies and the
+entries' valid flags. The bench run backpressure covers it, and the rows port
+budget at sign-off (not yet run) will cover its timing. The same review
+recomputed the tile side, the cache and heap read paths, each half of the
+packer's shifter, the clock insertion split, the arbiter loop slack and the
+spare-cell areas, and found them within budget.
 
-Each run's result is kept in the runs records. At this revision none of the
-runs or models above has a recorded result, so none of the entries is yet
-covered.
+The bench runs, the two models with their broken variants and the unit bench
+named above exist at this revision. The entries marked not yet run or not yet
+built have no result, and R4, R5, R9 and C3 are not yet covered.

@@ -66,24 +66,35 @@ AXI4-Lite       ``s_axil_*``   ``ctl_clk``  940 ps   916 ps
 
 The AXI4-Lite ports are timed against ``ctl_clk``, the clock of the logic
 behind them. Every data port is registered next to its pin. ``m_rows_tready``
-loads only a register of the output stage.
+loads only a few flops of the output stage, the copies of its read pointer and
+the valid flags of its two entries.
 
 5 Pins
 ======
 
-The pins are placed on the die edges as below.
+The pins are placed on the die edges as below. The centre arms are the channels
+between the tiles, and each meets an edge at its middle. Pins on the east and
+west edges are on M4, and pins on the north and south edges on M5.
 
-================================  ==========================================
-Pins                              Edge
-================================  ==========================================
-``s_codes_*``, ``s_load_*``       west, spread along the edge
-``m_rows_*``                      east, spread along the edge
-``s_axil_*``                      north
-``clk``, ``ctl_clk``              north, near the middle of the edge
-================================  ==========================================
+=====================================  ======  ==================================================
+Pins                                   Edge    Position
+=====================================  ======  ==================================================
+``s_codes_*``                          west    40 um span just north of the centre arm
+``s_load_*``                           west    60 um span just south of the centre arm
+``m_rows_tdata``, ``m_rows_tkeep``     east    eight spans, one beside each FIFO macro, holding
+                                               that macro's 64 data bits and 8 keep bits
+``m_rows_tvalid``, ``m_rows_tlast``,   east    mouth of the centre arm
+``m_rows_tready``
+``clk``, ``ctl_clk``, ``rst_n``        north   within 3 um of the middle of the edge
+``s_axil_*``, ``ctl_rst_n``            north   58 um span west of the clocks
+``scan_en``, ``scan_in``,              south   30 um span at the middle of the edge
+``scan_out``
+=====================================  ======  ==================================================
 
-.. open: the edges of rst_n, ctl_rst_n and the scan ports, from the pin
-   placement script
+The clocks enter at the middle of the north edge, so each tree starts equally
+far from the four tiles, and the core reset enters beside them. The scan pins
+are timed only in the shift mode at 100 MHz and lead to the tiles' chain ends
+at the die centre.
 
 6 Routing layers and supply
 ===========================
@@ -132,7 +143,8 @@ SPEF       extracted parasitics at each corner
 SDC        constraints for each mode, ``func`` and ``shift``
 =========  ===========================================================
 
-.. open: the make target and the output path of the views
+The views are built by make. The README gives the make targets and the paths
+of the views.
 
 9 Estimates
 ===========
@@ -141,8 +153,8 @@ The SRAM macros have typical-only views, so every figure that rests on them is
 an estimate. This covers their timing at the slow corner (clock to output
 218 ps, setup and hold 50 ps), the macro powers used for the IR analysis
 (Platypus-DMU specification, section 10) and every slack and drop computed
-from them, including
-the arcs of the Liberty views through the macros. The tile side, die size,
-cell counts and flop counts in the specification are estimates made before
-synthesis. The measured figures (cell counts, utilization, WNS, TNS, hold,
-IR drop) are kept in the runs records.
+from them, including the arcs of the Liberty views through the macros. The
+tile side and die size in the specification are estimates made before
+placement, and its cell and flop counts come from the first synthesis. The
+measured figures (cell counts, utilization, WNS, TNS, hold, IR drop) are kept
+in the runs records.

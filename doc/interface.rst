@@ -63,6 +63,10 @@ The scan ports are connected by scan insertion. The mapping of ``scan_in`` and
 ``scan_out`` to the tiles' chains is given in Platypus-DMU specification,
 section 11.1.
 
+The cycle rules in this document count the edges of one clock, ``clk`` unless
+``ctl_clk`` is named. Cycle n is the cycle that ends at edge n. A transfer
+takes place at edge n when its valid and its ready are both high in cycle n.
+
 1.2 Tile
 --------
 
@@ -70,8 +74,8 @@ The partition ``dmu_tile`` has the ports below. Every input goes straight into
 a register inside the tile and every output comes straight from a register.
 All ports are flat packed vectors. A group of per-lane or per-bank fields of
 width W holds index j in bits W*j+W-1 to W*j. S is the slot width,
-log2(``ROB_DEPTH``), which is 4 at a ``ROB_DEPTH`` of 16. Tile k holds lane k
-and bank k.
+log2(``ROB_DEPTH``) rounded up, which is 4 at a ``ROB_DEPTH`` of 12. Tile k
+holds lane k and bank k.
 
 =======================  ====  =====  =====================================================
 Port                     Dir   Width  Description
@@ -86,7 +90,7 @@ Port                     Dir   Width  Description
                                       query
 ``lane_in_valid``        in    1      one row's code for this lane
 ``lane_in_code``         in    16     the code
-``lane_in_slot``         in    S      reorder slot, row number modulo ``ROB_DEPTH``
+``lane_in_slot``         in    S      reorder slot (section 5.3)
 ``head_valid``           out   1      the lane pops its reorder head to the top
 ``head_value``           out   96     value, byte 0 in bits 7 to 0, bytes at and beyond
                                       the length zero
@@ -127,6 +131,13 @@ where k is the requesting lane. A bank's response goes through one register to
 the answering bank. Bit j of tile b's ``queue_credit`` goes through one
 register to bit b of tile j's ``request_credit``. After reset a lane holds 12
 queue credits for each bank and three head credits.
+
+A lane spends one head credit at each edge at which it raises ``head_valid``.
+The top raises ``head_credit`` in the cycle after the edge at which the packer
+takes that lane's head. The tile registers it, and the lane can spend the
+credit in the cycle after that register is loaded. A credit spent at edge n
+can therefore be spent again at edge n+3, and three credits keep one row per
+cycle.
 
 2 Rows
 ======
@@ -290,51 +301,82 @@ zeros above. ``m_rows_tkeep`` is ``0x0000_0000_03FF_FFFF`` and
 5 Queries and loads
 ===================
 
+5.1 Codes port
+--------------
+
 A query is a run of code beats ending with a beat with ``s_codes_tlast``. The
 block is between queries after a core reset, after a beat with
 ``s_codes_tlast`` and after a load's last beat, until the next code beat is
 accepted.
 
-``s_codes_tready`` is a register output. It is high except in the following
-cases, in which it is low:
+``s_codes_tready`` is a register output. It is high in cycle n+1 exactly when
+all of the following hold:
 
-* while the core domain is in reset, and in the first cycle after it
-* in the cycle after a beat with ``s_codes_tlast`` was accepted
-* between queries while ``CONTROL.ENABLE`` is 0
-* from the cycle after a load is taken until after the cycle in which its last
-  beat is accepted
-* while ``ROB_DEPTH`` rows are in flight, a row being in flight from the
-  acceptance of its code beat until it leaves the packer
+* the core domain is out of reset in cycles n and n+1 (section 7.1)
+* no beat with ``s_codes_tlast`` was accepted at edge n
+* no load is active after edge n, a load being active from the edge that takes
+  it to the edge that accepts its last beat
+* a query is open after edge n, or ``CONTROL.ENABLE`` was 1 in cycle n
+  (section 6)
+* fewer than ``ROB_DEPTH`` rows are in flight after edge n (section 5.3)
 
-.. open: the exact cycle in which s_codes_tready rises after a load's last
-   beat is accepted (the cycle after, or later)
+A load that is taken therefore holds the codes port from the cycle after the
+take. After the load's last beat is accepted at edge L, ``s_codes_tready`` can
+be high in cycle L+1, so the next code beat can be accepted at edge L+1.
 
-Between queries, a load is taken in any cycle in which ``s_load_tvalid`` is
-high and no code beat is accepted. A taken load's beats are accepted
-(``s_load_tready`` high) only once no row is in flight and no miss or cache
-fill is pending in any tile. ``s_load_tready`` is low at all other times,
-including while the core domain is in reset. Loads do not depend on
-``CONTROL.ENABLE``.
+5.2 Loads
+---------
 
-.. open: the number of cycles from a load being taken on an idle block to
-   s_load_tready rising
+A load is taken at edge n when no query is open and no load is active after
+edge n-1, ``s_load_tvalid`` is high in cycle n and no code beat is accepted at
+edge n. Taking a load accepts no beat. A load that arrives during a query
+waits, and is taken at the edge after the query's last beat, where
+``s_codes_tready`` is low.
+
+``s_load_tready`` is high in cycle n+1 exactly when all of the following hold:
+
+* the core domain is out of reset in cycles n and n+1
+* the load is active after edge n and its last beat was not accepted at edge n
+* no row was in flight after edge n-1
+* no tile's ``fill_pending`` was high in cycle n-1
+
+On an idle block the first beat of a load can be accepted at the edge after
+the take. After a query whose last row hit in all four lanes, with its last
+beat accepted at edge T, the load is taken at edge T+1 and its first beat can
+be accepted at edge T+9. Misses in flight and pending fills delay it further.
+``s_load_tready`` is low while the core domain is in reset, and loads do not
+depend on ``CONTROL.ENABLE``.
 
 The first accepted beat of a load clears every cache valid bit in the four
 lanes. The rows of the next query see the new dictionary.
 
+5.3 Rows in flight and reorder slots
+------------------------------------
+
+A row is in flight from the edge that accepts its code beat until the edge
+after the one at which the packer takes its four values. For a row whose four
+lookups hit on an idle block, counting the accepting edge as edge 0, that is
+edge 7. ``s_codes_tready`` is low while ``ROB_DEPTH`` rows are in flight.
+
+Each accepted code beat takes the next reorder slot. The slot is a running
+count of the beats accepted since the core reset, modulo ``ROB_DEPTH``. It is
+not the row number of section 2.2, which restarts at every query.
+
 6 Base copies and enable
 ========================
 
-The lanes use core copies of BASE0 to BASE3. The bases used by a query are the
-values of the BASE registers in the ``clk`` cycle in which its first beat is
-accepted, and they hold for every row of the query. A write to BASEk whose
-``s_axil_bvalid`` was seen before the first beat's ``s_codes_tvalid`` rose is
-always used. ``CONTROL.ENABLE`` is sampled the same way, so clearing it never
-stops a query in progress and only holds the next one.
+The lanes use core copies of BASE0 to BASE3. Every ``clk`` edge takes a sample
+of the four BASE registers and of ``CONTROL.ENABLE``. The copies are loaded
+from that sample at the edge that accepts a query's first beat, so the bases
+used by a query are the values of the BASE registers in the ``clk`` cycle
+before the one in which its first beat is accepted. They hold for every row of
+the query. A write to BASEk whose ``s_axil_bvalid`` was seen before the first
+beat's ``s_codes_tvalid`` rose is always used.
 
-.. open: whether the copies are taken in the acceptance cycle of the first
-   beat or in the boundary cycle before it; a write landing in that window
-   is the only case that differs
+The ENABLE sample acts only between queries (section 5.1), so clearing ENABLE
+never stops a query in progress and only holds the next one. A write to CONTROL
+accepted at the ``ctl_clk`` edge that coincides with ``clk`` edge m can raise
+``s_codes_tready`` from ``clk`` cycle m+3.
 
 7 Resets
 ========
@@ -342,14 +384,25 @@ stops a query in progress and only holds the next one.
 7.1 Reset timing
 ----------------
 
-Each reset input goes through a synchronizer in its own domain, so both its
-assertion and its release act on a clock edge of that domain. The core domain
-enters reset within 3 ``clk`` cycles of ``rst_n`` falling and leaves it within
-3 ``clk`` cycles of ``rst_n`` rising, with ``clk`` running. The control domain
-does the same in ``ctl_clk`` cycles for ``ctl_rst_n``.
+Each reset input goes through a synchronizer of three flip-flops in its own
+domain, so both its assertion and its release act on a clock edge of that
+domain. The counts below are in ``clk`` edges for ``rst_n``.
 
-.. open: the exact entry and exit delays in cycles, and the shortest reset
-   pulse that is always seen
+If ``rst_n`` is first sampled low at edge A, the core domain is in reset from
+cycle A+3. ``s_codes_tready``, ``s_load_tready`` and ``m_rows_tvalid`` are low
+from cycle A+3 on, and the core registers are cleared at edge A+3. Every row
+that has not been handed over on ``m_rows`` by edge A+2 is dropped, including
+a row whose code beat was accepted at edge A+2.
+
+If ``rst_n`` is first sampled high at edge B, cycle B+3 is the first cycle out
+of reset. The readies are still low in that cycle, and the earliest code beat
+is accepted at edge B+4.
+
+The control domain follows the same counts in ``ctl_clk`` edges for
+``ctl_rst_n``. The inputs are asynchronous, so a pulse must span a clock edge
+with setup and hold met to be sampled. A reset is specified for an input held
+low across at least four edges of its domain's clock, and a shorter pulse is
+not specified.
 
 7.2 Core reset
 --------------
@@ -365,18 +418,18 @@ the control domain running.
 * A load in progress is cut short, and the dictionary is undefined until a
   complete load has been accepted. Without a load in progress the dictionary
   is kept, because the SRAM contents are not reset.
-* ROW_COUNT, MISS_COUNT and the base copies return to 0, and the block is
-  between queries.
+* ROW_COUNT, MISS_COUNT, the reorder slot count and the base copies return to
+  0, and the block is between queries.
 * CONTROL and BASE0 to BASE3 keep their values, and AXI4-Lite transactions
   carry on.
 
-After the core reset ends, ``s_codes_tready`` stays low for one more cycle and
-then follows section 5, so with ENABLE still set the first code beat can be
-accepted in the second cycle. A load presented in the first cycle after the
-reset is taken in that cycle, because no code beat can be accepted there.
+With ENABLE still set, the first code beat after the reset can be accepted at
+edge B+4. A load presented in cycle B+3 is taken at edge B+3, because no code
+beat can be accepted there.
 
-.. open: the values read from STATUS, FIFO_LEVEL, ROW_COUNT and MISS_COUNT
-   while the core domain is in reset
+A read accepted at a ``ctl_clk`` edge from A+4 until the core domain leaves
+reset returns 0 from STATUS, FIFO_LEVEL, ROW_COUNT and MISS_COUNT, because
+those registers are cleared at edge A+3 (section 8.2).
 
 7.3 Control reset
 -----------------
@@ -389,8 +442,11 @@ flight are untouched, and a query in progress runs to its last beat with its
 copies. With ENABLE at 0, no new query starts until firmware has written the
 bases and set ENABLE again. Loads are still taken between queries.
 
-.. open: the first ctl_clk cycle after the control reset ends in which a
-   write or a read can be accepted
+If ``ctl_rst_n`` is first sampled high at ``ctl_clk`` edge B, a write whose
+``s_axil_awvalid`` and ``s_axil_wvalid`` are held high across the release sees
+``s_axil_awready`` and ``s_axil_wready`` high in ``ctl_clk`` cycle B+4 and is
+accepted at edge B+4. A read whose ``s_axil_arvalid`` is held high is accepted
+at edge B+4 in the same way.
 
 8 Registers
 ===========
@@ -409,7 +465,8 @@ Offset  Name        Access  Reset          Bits
 0x00    CONTROL     rw      0, control     [0] ENABLE, lets a new query start
 0x04    STATUS      ro      live           [0] QUERY_OPEN, [1] LOAD_ACTIVE, [2] BUSY,
                                            [8] reserved, reads 0 in A0
-0x08    FIFO_LEVEL  ro      0, core        [6:0] rows held in the FIFO and the output stage
+0x08    FIFO_LEVEL  ro      0, core        [6:0] rows written into the FIFO and not yet
+                                           sent, 0 to 66 (section 8.2)
 0x10    BASE0       rw      0, control     [11:0] base of column 0
 0x14    BASE1       rw      0, control     [11:0] base of column 1
 0x18    BASE2       rw      0, control     [11:0] base of column 2
@@ -419,9 +476,6 @@ Offset  Name        Access  Reset          Bits
 0x24    MISS_COUNT  ro      0, core        [31:0] cache lookups that missed since core
                                            reset, wrapping
 ======  ==========  ======  =============  ==================================================
-
-.. open: whether FIFO_LEVEL counts the output stage, giving 0 to 66, or the
-   FIFO alone, giving 0 to 64
 
 The STATUS bits are defined below.
 
@@ -435,36 +489,77 @@ Bit  Name         Set while
 8    reserved     reads 0 in A0 (section 9)
 ===  ===========  ===============================================================
 
-STATUS, FIFO_LEVEL, ROW_COUNT and MISS_COUNT are core-domain values read
-directly, since the two clocks are synchronous. The value returned is the one
-at the ``clk`` edge at which the read is accepted, give or take one ``clk``
-cycle. MISS_COUNT depends on timing as well as on the codes, because a fill
-can be delayed or replaced (section 10), so a model can bound it but not
-predict it exactly.
+8.2 Core values
+---------------
 
-8.2 AXI4-Lite timing
+STATUS, FIFO_LEVEL, ROW_COUNT and MISS_COUNT are core-domain registers read
+directly, since the two clocks are synchronous. A read accepted at the
+``ctl_clk`` edge that coincides with ``clk`` edge m returns them as they stood
+after ``clk`` edge m-1. QUERY_OPEN and LOAD_ACTIVE are the input stage's own
+state. The other values are registered from events, which makes them later
+than the events by the amounts below.
+
+FIFO_LEVEL counts the rows written into the FIFO macros and not yet handed
+over on ``m_rows``. It includes a row being read from the macros and the rows
+in both output entries, and excludes the packer's three stages and the rows
+still in the tiles, which gives a range of 0 to 66. It is computed from the
+registers as they stood after the previous ``clk`` edge, so a read at edge m
+gives the level after edge m-2. BUSY is registered from the rows in flight,
+the packer stages and FIFO_LEVEL, one ``clk`` edge after them.
+
+ROW_COUNT and MISS_COUNT count registered events, so each lags by one more
+``clk`` cycle. A read at edge m gives ROW_COUNT including every handshake on
+``m_rows`` up to edge m-2, and MISS_COUNT including every tile ``miss_event``
+pulse up to cycle m-2.
+
+8.3 Cache replacement and MISS_COUNT
+------------------------------------
+
+MISS_COUNT counts every lookup that misses in a lane's cache, including a
+lookup of an entry whose fill is still pending. Whether a lookup hits follows
+from the rules below.
+
+* A load's first beat clears every valid bit of the four caches and leaves the
+  order of the ways as it is.
+* A fill goes into an invalid way of its set, way 0 first, or else into the
+  least recently used way. The way is chosen when the fill is written.
+* A hit or a fill makes its way the most recently used. When a hit and a fill
+  reach one set in one cycle, the filled way becomes the most recently used.
+* A fill whose entry is already valid in its set is dropped.
+* An entry held in both ways, after two misses on it, is read from way 0.
+
+A fill waits for cycles without a lookup, and some responses are not filled
+at all (section 10). When every fill of a lane is written before that lane's
+next lookup, MISS_COUNT follows exactly from the rules above. Under traffic
+without gaps it also depends on timing. A stream of misses without a gap
+leaves a fill no free cycle, so after a load lookups keep missing until the
+input stalls.
+
+8.4 AXI4-Lite timing
 --------------------
 
-Each channel handles one transaction at a time. A write is accepted in a
-``ctl_clk`` cycle in which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both
-high, and ``s_axil_awready`` and ``s_axil_wready`` are high together in that
-cycle. ``s_axil_bvalid`` rises in the next ``ctl_clk`` cycle and holds until
-``s_axil_bready`` is high, and no further write is accepted before that. The
-write has taken effect when ``s_axil_bvalid`` rises, and only the bytes whose
-``s_axil_wstrb`` bit is set are written.
+Each channel handles one transaction at a time. If ``s_axil_awvalid`` and
+``s_axil_wvalid`` are both high in ``ctl_clk`` cycle n, with no write
+outstanding, ``s_axil_awready`` and ``s_axil_wready`` are high together in
+cycle n+1 and the write is accepted at edge n+1. The readies are high in no
+other cycle, so the address and data of a write are always accepted together.
+The register is written at edge n+1, and only the bytes whose
+``s_axil_wstrb`` bit is set are written. ``s_axil_bvalid`` is high from cycle
+n+2 until the cycle in which ``s_axil_bready`` is high. If the B handshake
+takes place at edge k, the readies of the next write are high at the earliest
+in cycle k+2.
 
-A read is accepted in a cycle in which ``s_axil_arvalid`` and
-``s_axil_arready`` are both high. ``s_axil_rvalid`` rises in the next
-``ctl_clk`` cycle and holds, with ``s_axil_rdata`` stable, until
-``s_axil_rready`` is high.
+Reads follow the same timing. If ``s_axil_arvalid`` is high in cycle n,
+``s_axil_arready`` is high in cycle n+1 and the read is accepted at edge n+1.
+``s_axil_rdata`` is loaded at that edge and ``s_axil_rvalid`` is high, with
+the data stable, from cycle n+2 until the cycle in which ``s_axil_rready`` is
+high. The next ``s_axil_arready`` comes at the earliest two cycles after the
+R handshake. A read accepted at the same edge as a write returns the value
+before the write.
 
 Reads of unmapped addresses return 0. Writes to unmapped addresses and to
 read-only registers are ignored. ``s_axil_bresp`` and ``s_axil_rresp`` are
 always OKAY.
-
-.. open: whether awready, wready and arready are registered or follow the
-   valids in the same cycle, and whether awready and wready can be high
-   before both valids are present
 
 9 Respin B1
 ===========
@@ -482,9 +577,8 @@ data set, and a write with bit 8 clear has no effect on it. The register write
 strobe lasts one ``ctl_clk`` cycle, which is two ``clk`` cycles, and the clear
 acts only in the first of them. A set in that cycle wins over the clear, and a
 set in the second cycle is kept. The bit is cleared by the control reset and
-kept through a core reset.
-
-.. open: whether the B1 clear of bit 8 requires s_axil_wstrb[1]
+kept through a core reset. The B1 change has not been built yet, and whether
+its clear also requires ``s_axil_wstrb[1]`` is decided with it.
 
 10 Requests that meet
 =====================
@@ -501,14 +595,15 @@ resource is given below.
    * - Load and code beat in the same cycle between queries, with
        ``s_codes_tready`` high
      - The code beat is accepted and starts a query. The load waits and is
-       taken in the cycle after the query's last beat.
+       taken at the edge after the one that accepts the query's last beat.
    * - Load at a query boundary, with no code beat accepted
      - The load is taken. In the cycle after a beat with ``s_codes_tlast``,
        ``s_codes_tready`` is low, so a load present then is always taken
        ahead of the next query.
    * - Load presented in mid-query
-     - The load waits and is taken in the cycle after the query's last beat.
-       Code beats are then held until after the load's last beat.
+     - The load waits and is taken at the edge after the one that accepts
+       the query's last beat. Code beats are then held until the edge after
+       the load's last beat.
    * - Load beat against a lookup or a fill on a table or cache macro
      - They never meet. Load beats are accepted only once no row is in
        flight and no miss or fill is pending.
@@ -517,13 +612,23 @@ resource is given below.
        contents and order are unaffected. Only the response from the lowest
        bank number is filled into the cache.
    * - Fill against a lookup on the cache macro
-     - The lookup has the macro. The fill waits for lookup-free cycles, and a
-       newer response replaces a fill that has not read its set. A fill that
-       has read its set is completed, and responses in the meantime are not
-       filled. Row contents are unaffected, and MISS_COUNT can rise.
+     - The lookup has the macro. A fill reads its set in one cycle without a
+       lookup and writes it in a later cycle without a lookup. A newer
+       response replaces a fill that has not read its set. A response that
+       arrives in the cycle in which the fill reads its set, or after it and
+       before the cycle in which the fill writes, is not filled. A response
+       that arrives in the cycle in which the fill writes is taken as the fill
+       register frees. Row contents are unaffected, and MISS_COUNT can rise.
+   * - Hit and fill on one set in one cycle
+     - The filled way becomes the most recently used (section 8.3).
+   * - Two misses on one entry before its first fill is written
+     - Both responses complete their rows. The entry can end up in both ways
+       of its set, each holding the current value, and lookups then read
+       way 0.
    * - Control write to BASEk or CONTROL against the core copies
-     - The query uses the values at the acceptance of its first beat
-       (section 6). A write during a query is used from the next query.
+     - The query uses the values of the ``clk`` cycle before the one that
+       accepts its first beat (section 6). A write during a query is used
+       from the next query.
    * - Core reset alone in mid-traffic
      - As in section 7.2. The control registers are kept.
    * - Control reset alone in mid-traffic
@@ -535,7 +640,8 @@ resource is given below.
    * - Read and write of different registers in one cycle
      - Both complete independently.
    * - Core value changes in the cycle of a read
-     - The old or the new value is returned (section 8.1).
+     - The value as it stood after the ``clk`` edge before the accepting
+       edge is returned (section 8.2).
    * - Write to STATUS bit 8
      - A0 ignores it and bit 8 reads 0. In B1 the clear acts in the strobe's
        first ``clk`` cycle and a set in that cycle wins (section 9).

@@ -48,25 +48,28 @@ partition  ``dmu_tile``  ``u_tile0`` to          one lane and one bank with thei
                          ``u_tile3``             SRAM macros
 =========  ============  ======================  ==========================================
 
-The size estimates are about 21,000 placed cells per tile and about 16,000 at
-the top, with 16 macros in the tiles and eight at the top.
+The size estimates were about 21,000 placed cells per tile and about 16,000 at
+the top, with 16 macros in the tiles and eight at the top. The first synthesis
+gives 26,201 cells per tile at the ``ROB_DEPTH`` of section 2.3 and about
+22,465 cells at the top without its tiles.
 
 1.3 Data flow
 -------------
 
 The input stage in the west channel registers each code beat and gives the row
-its reorder slot, which is the row number modulo ``ROB_DEPTH``. Each column's
-code goes to its lane. The lane adds its core copy of the column base and looks
-the index up in its cache. A hit goes straight into the reorder buffer. A miss
-waits in the lane's pending-miss FIFO until the lane holds a credit for the
-bank given by the index's two low bits, and then passes through the request
-crossbar into that bank's queue for the lane. The bank arbiter picks one queue
-per cycle and the bank reads the offset table, then both heap macros, and the
-byte rotator cuts the value out. The response crossbar returns the value to the
-lane that asked, where it completes the reorder slot and is filled into the
-cache. Each lane pops complete reorder heads in slot order into a head buffer
-at the top. The packer pops the four head buffers together, builds the row and
-writes it into the 64-row FIFO, from which the output stage sends it.
+its reorder slot, which is a running count of the rows accepted since the core
+reset, modulo ``ROB_DEPTH``. Each column's code goes to its lane. The lane adds
+its core copy of the column base and looks the index up in its cache. A hit
+goes straight into the reorder buffer. A miss waits in the lane's pending-miss
+FIFO until the lane holds a credit for the bank given by the index's two low
+bits, and then passes through the request crossbar into that bank's queue for
+the lane. The bank arbiter picks one queue per cycle and the bank reads the
+offset table, then both heap macros, and the byte rotator cuts the value out.
+The response crossbar returns the value to the lane that asked, where it
+completes the reorder slot and is filled into the cache. Each lane pops
+complete reorder heads in slot order into a head buffer at the top. The packer
+pops the four head buffers together, builds the row and writes it into the
+64-row FIFO, from which the output stage sends it.
 
 The units are listed below with their level and memories.
 
@@ -89,7 +92,8 @@ packer             top    prefix sum of the four lengths, 384-bit byte shifter,
                           fixed part
 output FIFO        top    64 rows in eight ``fakeregfile_64x64``, each holding
                           64 bits of the row
-output stage       top    two-entry skid buffer on ``m_rows``
+output stage       top    two entries on ``m_rows``, written and read
+                          alternately
 input stage        top    query and load state, slot allocation, row count,
                           tlast FIFO of ``ROB_DEPTH`` entries, column base
                           copies
@@ -107,52 +111,68 @@ The hit path is registered at the edges below, counted in core cycles from the
 edge that accepts the code beat. The latency rule that it meets is given in
 Platypus-DMU interface, section 2.4.
 
-====  ================================================  ====================
-Edge  Register                                          Location
-====  ================================================  ====================
-0     input stage                                       top, west channel
-1     lane input                                        tile, interface edge
-2     cache address, index adder ahead of it            tile
-3     hit data after cache read, tag compare and way    tile
-      select
-4     reorder entry                                     tile
-5     lane output (reorder head)                        tile, interface edge
-6     lengths and prefix sum, head buffers bypassed     top, centre
-7     first half of the shifter                         top, centre
-8     packed row                                        top, centre
-9     FIFO write                                        top, FIFO macros
-10    FIFO read address                                 top, FIFO macros
-11    output register, ``m_rows_tvalid`` high           top, east channel
-12    output handshake                                  east edge
-====  ================================================  ====================
+====  ====================================================  ====================
+Edge  Register                                              Location
+====  ====================================================  ====================
+0     input stage, with the lane valid, code, slot, last    top, west channel
+      flag, base copies and in-flight count
+1     tile input registers, tlast FIFO entry at the top     tile, interface edge
+2     cache address latched by the macro, with the index    tile
+      adder and port multiplexer ahead of it
+3     lookup result, tag compare with the valid flops and   tile
+      way select
+4     reorder slot                                          tile
+5     reorder head output                                   tile, interface edge
+6     head buffers (bypassed while empty), values and       top, centre
+      lengths in the packer's first stage, head credit
+7     first half of the shifter and prefix sums, tlast      top, centre
+      FIFO read, row leaves the in-flight count
+8     packed row, with the second half of the shifter, the  top, centre
+      fixed part and the row number
+9     FIFO macro write                                      top, FIFO macros
+10    FIFO read enable and address                          top, FIFO macros
+11    output entry, ``m_rows_tvalid`` high                  top, east channel
+12    output handshake                                      east edge
+====  ====================================================  ====================
 
-No edge is spare. Stages may be merged, and the FIFO macros may be bypassed
-while the FIFO is empty, but no stage may be added. Every tile port is
-registered inside the tile. Edges 1 and 5 sit at the tile's interface pins, and
-no path crosses the tile boundary without a register on both sides.
+No edge is spare, and a row whose lookups hit on an idle block completes its
+handshake at edge 12, the limit. The prefix sum was first placed at edge 6. It
+sits at edge 7 beside the first half of the shifter, so that edge 6 only
+registers the values and lengths taken from the head buffers, and the
+latency is unchanged. Every tile port is registered inside the tile. Edges 1
+and 5 sit at the tile's interface pins, and no path crosses the tile boundary
+without a register on both sides.
 
 2.2 Miss path
 -------------
 
-A miss adds about nine edges between the lane's hit stage and the reorder
-write, listed below.
+A miss leaves the hit path at edge 3 and returns to it nine edges later, so a
+row with one miss to an idle bank reaches its head register at edge 14. The
+edges of the miss path are listed below.
 
-=====  ===================================================================
-Step   Register
-=====  ===================================================================
-1      miss request leaving the pending-miss FIFO (tile output)
-2      request crossbar (top)
-3      bank queue input (tile input)
-4      arbiter grant and queue pop
-5      offset table read
-6      heap read, even and odd macro together
-7      byte rotator and response register (tile output)
-8      response crossbar (top)
-9      reorder write after the lane's return register (tile input)
-=====  ===================================================================
+====  ==================================================================
+Edge  Register
+====  ==================================================================
+3     miss detected in the lookup result
+4     request register (tile output), with the pending-miss FIFO
+      bypassed while empty, slot marked waiting, ``miss_event``
+5     request crossbar (top)
+6     bank queue input (tile input)
+7     lane queue written
+8     arbiter grant and queue pop, ``queue_credit``, offset table
+      address latched by the macro
+9     heap addresses latched by both heap macros
+10    response register after the byte rotator in one stage (tile
+      output)
+11    response crossbar (top)
+12    return register (tile input)
+13    reorder slot complete, fill register loaded
+14    reorder head output (tile output)
+====  ==================================================================
 
-The value is written into the cache by a separate read-modify-write after the
-reorder write (section 4).
+The row then follows the hit path from edge 6 on, nine edges later. The value
+is written into the cache by a separate read-modify-write from the fill
+register (section 4).
 
 2.3 Sizing parameter
 --------------------
@@ -160,18 +180,28 @@ reorder write (section 4).
 ``ROB_DEPTH`` sets the reorder buffer entries per lane, the pending-miss FIFO
 entries per lane, the depth of the input stage's tlast FIFO and the number of
 rows in flight, which equals ``ROB_DEPTH``. A row is in flight from the edge
-that accepts its code beat to the packer's pop. The requirements accept 12 to
-18 and plan 16.
+that accepts its code beat to the edge after the packer's pop. The
+requirements accept 12 to 18 and plan 16.
 
-A row whose four lookups hit is in flight for six cycles (edge 0 to edge 6). A
-row with one miss to an idle bank is in flight for about 6 + 9 = 15 cycles.
-With 16 slots the input keeps accepting one row per cycle across an isolated
-miss, and the reorder buffer is the largest flop group of the tile
-(section 11.1).
+A row whose four lookups hit is in flight for seven cycles (edge 0 to edge 7).
+A row with one miss to an idle bank is in flight for 7 + 9 = 16 cycles. With
+12 slots the input therefore stops for about five cycles behind an isolated
+miss, and for one cycle with 16 slots. The reorder buffer is the largest flop
+group of the tile (section 11.1), so ``ROB_DEPTH`` moves the tile size most.
 
-``ROB_DEPTH`` is 16 in this revision. The flop count of the trial netlist from
-the first synthesis sets its final value within 12 to 18, and this section
-then states it.
+``ROB_DEPTH`` was set from the first synthesis of the tile, which gave the
+counts below.
+
+=============  ===========  =================================  =====
+``ROB_DEPTH``  Logic cells  With buffers and tie cells         Flops
+=============  ===========  =================================  =====
+16             27,412       30,937                             4,331
+12             23,121       26,201                             3,806
+=============  ===========  =================================  =====
+
+Both are above the estimate of about 21,000 cells per tile. Of the accepted
+values from 12 to 18, 12 is the nearest to that estimate, so ``ROB_DEPTH`` is
+12 and at most 12 rows are in flight.
 
 3 Flow control
 ==============
@@ -214,16 +244,15 @@ credit loop                 request to returned credit        6 to 7
 ==========================  ================================  ========
 
 Because the credits exceed the credit loop, one lane alone can keep a bank busy
-in every cycle. In steady state a queue holds the lane's 12 credits less those
-in transit, which are the queue's drain rate times the loop. A lane alone in a
-bank drains at one entry per cycle and leaves six or seven credits in transit,
-so its queue stays at five or six entries, below the flag. Two or more lanes
-that share a bank drain at half a cycle or less, leave three or four credits in
-transit and fill their queues past eight. The full flag therefore sets under
-contention, which is where respin B1 acts (section 12.2). The flag is a single
-register bit (``u_bank.queue_full[j]`` or a name of the same form) so that the
-B1 change can use it without logic ahead of it. The A0 arbiter does not read
-it.
+in every cycle. A lane alone in a bank is served in the cycle after each
+request is written, so its queue never holds more than one entry. Two or more
+lanes that share a bank are each served at half a cycle or less, so their
+queues fill toward the 12 credits, less the three or four in transit, and pass
+eight. With four lanes contending, each queue reaches 11 entries. The full flag
+therefore sets under contention, which is where respin B1 acts (section 12.2).
+The flag is a single register bit (``u_bank.queue_full[j]`` or a name of the
+same form) so that the B1 change can use it without logic ahead of it. The A0
+arbiter does not read it.
 
 3.3 Bank arbiter
 ----------------
@@ -241,8 +270,9 @@ Each lane pushes its complete reorder heads into a three-entry head buffer at
 the top, under credits, and starts with three credits after reset. The packer
 pops the four head buffers together and bypasses a buffer while it is empty. A
 credit returns from the packer's pop through a register at the top and the
-tile's input register, so the lane can push again three cycles after it spent
-the credit. Three entries therefore keep one row per cycle. A pop signal sent
+tile's input register, and the lane spends it in the cycle after that register
+is loaded. The lane can therefore push again three cycles after it spent the
+credit. Three entries therefore keep one row per cycle. A pop signal sent
 back into the tiles instead would close a two-cycle loop and halve the peak
 rate (Platypus-DMU design review, R6).
 
@@ -251,8 +281,14 @@ rate (Platypus-DMU design review, R6).
 
 The packer writes each row into the 64-row FIFO, whose eight
 ``fakeregfile_64x64`` macros each hold 64 bits of the 512-bit row. The output
-stage is a two-entry skid buffer, so ``m_rows_tready`` loads only registers
-and never reaches the FIFO read enable in the same cycle. When the FIFO is full
+stage has two entries, which are written and read alternately. A row read
+from the FIFO goes into the entry at the write pointer, and ``m_rows`` shows
+the entry at the read pointer. ``m_rows_tready`` therefore
+reaches only the copies of the read pointer and the two entries' valid flags,
+a few flops, and never the FIFO read enable or the wide entry enables in the
+same cycle. ``m_rows_tkeep`` is not stored. It is rebuilt in the output stage
+from bytes 10 and 11 of the row, the offset and length of column 3, whose sum
+is 16 + L. When the FIFO is full
 the packer holds, the head buffers and reorder buffers fill, and the input
 stops once ``ROB_DEPTH`` rows are in flight. No row is dropped.
 
@@ -274,20 +310,37 @@ Bits of way w         Contents
 
 The valid bits (two per set) and one LRU bit per set are flip-flops, which lets
 a load clear every valid bit in one cycle. A fill goes into an invalid way, way
-0 first, or else into the LRU way.
+0 first, or else into the LRU way, chosen when the fill is written. A hit or a
+fill makes its way the most recently used. A load's clear leaves the LRU bits
+as they are.
 
 The macro has one write enable and no bit mask, so a fill writes both ways of
-its set. A fill is therefore a read-modify-write. It reads the set in one cycle
-without a lookup, and writes the set back in the next cycle without a lookup,
-with the new way beside the other way as just read. One fill register holds it.
-Lookups have the macro first, and a fill waits for lookup-free cycles. A newer
-response replaces an older fill that has not yet read its set. While a fill has
-read its set and not yet written it, newer responses are not filled. When
-several responses arrive in one cycle, the one from the lowest bank number is
-filled. A response that is not filled still completes its reorder slot, so the
-only visible effect is a later miss that would otherwise have hit. A blind fill
-would write back the other way's old contents and could mark an entry of a
-replaced dictionary valid (Platypus-DMU design review, R1).
+its set. A fill is therefore a read-modify-write from one fill register. It
+reads the set in a cycle without a lookup, and writes the set back in the next
+cycle without a lookup, with the new way beside the other way as read. When a
+lookup takes the cycle after the read, the fill register keeps the other way
+and the write waits. Lookups have the macro first. The tag compare uses the
+valid bits of the compare cycle with data read one cycle earlier, which is safe
+because a fill writes only in a cycle without a lookup.
+
+A newer response replaces a fill that has not yet read its set. A response
+that arrives in the cycle in which the fill reads its set, or later and before
+the fill writes, is not filled, because replacing the fill there would write
+one set's data into another. A response that arrives in the cycle in which the
+fill writes is taken into the register as it frees. When several responses
+arrive in one cycle, the one from the lowest bank number is filled and the
+others are not. A fill whose entry is already valid in its set is dropped
+rather than written twice. Two misses on one entry can still leave it in both
+ways, which is harmless because both hold the current value and way 0 is
+read. The tile also cancels its fill on ``cache_clear``. A response that is
+not filled still completes its reorder slot, so the only visible effect is a
+later miss that would otherwise have hit. A blind fill would write back the
+other way's old contents and could mark an entry of a replaced dictionary
+valid (Platypus-DMU design review, R1).
+
+A stream of misses without a gap leaves a fill no lookup-free cycle. After a
+load, lookups therefore keep missing until the input stalls on ``ROB_DEPTH``
+rows in flight, and the fills are written in the cycles of that stall.
 
 5 Dictionary layout
 ===================
@@ -329,12 +382,13 @@ The load path registers each beat and sends it to the tile of the beat's bank
 as one table write. On the first beat of a load every lane clears all its
 cache valid bits.
 
-Each lane uses a core-domain copy of its column base. The copies, and
-``CONTROL.ENABLE``, are taken when the first beat of a query is accepted and
-hold for the whole query. A control write or a control reset never changes the
-bases of a running query (Platypus-DMU design review, R8). The cycle rules of
-queries, loads and base copies are given in Platypus-DMU interface, sections 5
-and 6.
+Each lane uses a core-domain copy of its column base. Every core edge samples
+the BASE registers and ``CONTROL.ENABLE``. The copies are loaded from that
+sample at the edge that accepts the first beat of a query and hold for the
+whole query. The ENABLE sample is used only between queries. A control write
+or a control reset never changes the bases of a running query (Platypus-DMU
+design review, R8). The cycle rules of queries, loads and base copies are
+given in Platypus-DMU interface, sections 5 and 6.
 
 7 Resets
 ========
@@ -485,14 +539,16 @@ are placed by region as listed below.
 =============  ============================================================
 Region         Contents
 =============  ============================================================
-west channel   code and load pins spread along the west edge, input stage
+west channel   code and load pins on the two sides of the centre arm, input
+               stage
 centre cross   crossbar repeaters, head buffers and the packer, where the
                interface corners meet
-north channel  control block, AXI4-Lite pins, ``clk`` and ``ctl_clk`` pins
-               near the middle of the north edge, part of the packed row
+north channel  control block, AXI4-Lite pins, ``clk``, ``ctl_clk`` and reset
+               pins near the middle of the north edge, part of the packed row
 east channel   FIFO macros with standard-cell pockets between them, FIFO
                control and output stage, row pins along the east edge
-south channel  part of the packed row, spare-cell clusters
+south channel  scan pins at the middle of the south edge, part of the packed
+               row, spare-cell clusters
 =============  ============================================================
 
 The top routes on M1 to M7. M7 runs north to south over the tiles and carries
@@ -573,15 +629,14 @@ Every flip-flop outside the reset synchronizers is a scan flop. A chain holds
 flops of one clock domain only and at most about 1,000 flops. Each tile has
 five chains and the top has 28 scan inputs and 28 scan outputs.
 
-The tile's flops are estimated at about 3,800: the reorder buffer
-(16 x 101 = 1,616), the lane queues (4 x 12 x 14 = 672), the return registers
-(4 x 105 = 420), the pending-miss FIFO (16 x 16 = 256), the cache valid and LRU
-bits (192) and about 600 pipeline flops. Five chains then hold about 760 flops
-each, and stay under 1,000 at a ``ROB_DEPTH`` of 18. The top's core-domain
-flops are estimated at about 4,700 (head buffers 1,212, output stage 1,156,
-packer about 1,500, crossbar, input, load and counter registers about 800),
-which needs five chains, and the control domain needs one of its own. The
-scan insertion report gives the counts.
+The first synthesis gives 3,806 flops per tile at a ``ROB_DEPTH`` of 12. The
+largest groups are the reorder buffer (12 x 101 = 1,212), the lane queues
+(4 x 12 x 14 = 672), the return registers (4 x 105 = 420), the pending-miss
+FIFO (12 x 16 = 192) and the cache valid and LRU bits (192). Five chains then
+hold about 760 flops each. At a ``ROB_DEPTH`` of 16 the tile had 4,331 flops,
+so the chains stay under 1,000 at 18 as well. The top has 4,933 flops without
+its tiles, on seven core-domain chains and one control-domain chain. The scan
+insertion report gives the chain lengths.
 
 The chain mapping at the top is given below.
 
@@ -660,12 +715,114 @@ section 9.
 13 Model checking
 =================
 
-The query and load rules, the queue credits, the fills and the reorder order
-are model-checked in Murphi before the lane and bank RTL is written, at the
-smallest size at which requests collide. The message model treats a message
-that a state does not expect as an error. The lane pipeline model follows the
-lane cycle by cycle with its tables and only the stalls and bypasses stated
-here. Both check ownership, data, order and deadlock.
+13.1 Models
+-----------
 
-.. open: findings of the message and lane pipeline models, the decisions they
-   forced, and what each model leaves out, from the model runs
+The query and load rules, the queue credits, the fills and the reorder order
+are model-checked in Murphi at the smallest size at which requests collide.
+The message model treats a message that a state does not expect as an error.
+The lane pipeline model follows one lane cycle by cycle with its tables and
+only the stalls and bypasses stated here. Both are checked by ``make model``
+with rumur, outside CI, and each must finish within five minutes. In both,
+deadlock is checked as a bounded drain. With quiet inputs, every bank
+answering and the heads always taken, the block or lane must empty within a
+fixed number of cycles.
+
+The two models are described below.
+
+================  ===========================================  ==========================================
+Model             Holds                                        Checks
+================  ===========================================  ==========================================
+messages          two lanes and two banks, reorder depth 2,    credits conserved, every credit home on
+                  one credit per queue, the pending-miss       an idle block, rows in flight matching
+                  FIFOs, queues, head buffers, query and       the row counters, rows released in order,
+                  load state. Each rule firing is one core     no value of an old dictionary in a row,
+                  cycle of the whole block. The bank           no unexpected message (a response for a
+                  pipeline and each crossbar are one           slot that is not waiting, a table read
+                  register each.                               during a load, a request into a full
+                                                               queue, a code beat with the first load
+                                                               beat, a load beat with rows in flight),
+                                                               drain within 24 cycles
+lane pipeline     one lane with two sets of two ways, three    a valid way holds the current value of
+                  tags in set 0 and one in set 1, two          its tag, every hit and every reorder
+                  reorder slots, the cache macro with          head holds the current value, no
+                  read-before-write, the valid and LRU         response for a lane without a miss to
+                  flops, the fill register and its             that bank, drain within 16 cycles
+                  read-modify-write. Each rule firing is one
+                  core cycle of the lane, and responses
+                  come back in request order per bank after
+                  any delay.
+================  ===========================================  ==========================================
+
+The sizes and run times are given below.
+
+=============  =======  ============
+Model          States   Run time
+=============  =======  ============
+messages       492,912  93 s
+lane pipeline  564,607  17 s
+=============  =======  ============
+
+13.2 What the models leave out
+------------------------------
+
+The message model leaves out reorder depths above 2, queues and head buffers
+deeper than one entry, the fill's read-modify-write, ``CONTROL.ENABLE``, the
+base copies and both resets. A reorder depth of 3 with waiting fills took 3.6
+million states and 17 minutes, past the limit. The lane pipeline model leaves
+out the pending-miss FIFO, the credits and the banks, which the message model
+holds, more than two sets and a second tag in set 1. Three tags in set 1 took
+9.9 million states and 11 minutes. The load is one cycle in which the valid
+bits of an idle lane are cleared.
+
+13.3 Decisions
+--------------
+
+The models settled the rules below, which the RTL follows.
+
+1. A response that arrives in the cycle in which the fill register reads its
+   set is not filled. Replacing the fill there would write one set's data into
+   another.
+2. A response that arrives in the cycle in which the fill writes is taken into
+   the register as it frees.
+3. When several responses arrive in one cycle, the one from the lowest bank
+   fills and the others fill nothing.
+4. When a hit and a fill reach one set in one cycle, the filled way becomes
+   the most recently used.
+5. The tag compare uses the valid bits of the compare cycle with data read one
+   cycle earlier. This is safe because a fill writes only in cycles without a
+   lookup.
+6. Two misses on one entry can leave it in both ways. This is harmless,
+   because both ways hold the current value, and way 0 is chosen.
+7. The victim way is chosen when the fill is written, and a clear leaves the
+   LRU bits as they are. The tile also cancels its fill on ``cache_clear``.
+8. A load's beats wait until no row is in flight, counted by the input stage
+   until the packer pops the row, and no tile raises ``fill_pending``.
+9. A fill whose entry is already valid in its set is dropped rather than
+   written twice.
+
+13.4 Broken variants
+--------------------
+
+Each model has three broken variants, which ``make model-faults`` runs and
+which must each fail. Each counterexample has a bench run that covers the
+same case in the RTL, as listed below.
+
+=======  =================================  =====================================  ==================
+Variant  Change                             Counterexample                         Bench run
+=======  =================================  =====================================  ==================
+M1-1     a bank returns a queue credit      a lane is credited beyond the credits  contention
+         twice                              it holds
+M1-2     load beats accepted while a fill   an old dictionary's value marked       load_race
+         is pending                         valid after the clear (design
+                                            review, R7)
+M1-3     a lane takes one response per      a response is lost and the reorder     staggered
+         cycle and drops the others         head never completes (design review,
+                                            R2)
+M2-1     a fill writes back the other way   a stale way left valid (design         fill_race
+         as its own lookup read it          review, R1)
+M2-2     a newer response replaces a fill   one set's data written into another    cache_policy,
+         that has already read its set      set                                    random
+M2-3     the load clears the valid bits     a stale fill written after the clear   fill_race, by a
+         while a fill is pending                                                   load after misses
+=======  =================================  =====================================  ==================
