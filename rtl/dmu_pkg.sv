@@ -5,7 +5,7 @@
 package dmu_pkg;
 
   // ---- Sizing -----------------------------------------------------------
-  localparam int ROB_DEPTH    = 16;
+  localparam int ROB_DEPTH    = 12;
   localparam int SLOT_WIDTH   = $clog2(ROB_DEPTH);
 
   // ---- Geometry ---------------------------------------------------------

@@ -1759,7 +1759,9 @@ module dmu_tb;
     wait_idle();
 
     // a load waiting behind rows still in flight
-    query_of(80, first_query);
+    // The stalled output holds at most FIFO_MACRO_ROWS + ROB_DEPTH rows, so the
+    // query stops there and every row of it is still accepted.
+    query_of(ROB_DEPTH + FIFO_MACRO_ROWS, first_query);
     query_of(5, second_query);
     sink_mode = SINK_STALL;
     send_rows(first_query, 1'b1, 0, 0);
