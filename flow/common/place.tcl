@@ -1,0 +1,36 @@
+# ============================================================================
+# place.tcl : design repair and detailed placement
+# ============================================================================
+
+source flow/common/platform.tcl
+
+read_db $build_dir/4_2_scan.odb
+read_timing_views slow
+read_constraints func
+set_wire_models
+set_flow_dont_use
+
+# Shift paths get hold repair only while the scan enable is free
+unset_case_analysis [get_ports scan_en]
+
+# Slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design -verbose
+write_stage_db 4_3_repair
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports in functional mode
+# Functional mode holds the scan enable low, as its SDC does
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing 4_place
+report_design_area
+report_cell_counts 4_place
+sta::redirect_file_begin $build_dir/reports/4_place.cells.rpt
+report_cell_usage -verbose
+sta::redirect_file_end
+write_stage_db 4_place

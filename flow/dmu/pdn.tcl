@@ -1,0 +1,48 @@
+# ============================================================================
+# pdn.tcl : top power grid, M7 straps over the tiles
+# ============================================================================
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Channel grid
+# Rails on M1 and M2, M5 and M6 straps in the channels and M7 straps across
+# the whole die, which are the block's supply pins. M5 and M6 run at half the
+# tile's density, since the channels are short of tracks and carry only the
+# top's own cells. M7 is the only layer that crosses the tiles, so its VDD
+# and VSS straps are thin and half a pitch apart: a pair side by side would
+# close whole global-route columns over the tiles.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.160 -spacing 5.240 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default V6 array breaks the kit's cut spacing, hence the pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# Tiles
+# Each tile's M6 straps are its supply pins, joined where the M7 straps cross.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells dmu_tile \
+    -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# FIFO macros
+# Their supply pins are M4 bars across the macro, joined to the M5 straps
+# that cross over it. Turned a quarter, as in the channel_ends arrangement,
+# the bars run along M5 and would need straps of their own on top of them.
+if {$fifo_arrangement ne "east_column"} {
+    error "the grid joins upright FIFO macros only, not the $fifo_arrangement arrangement"
+}
+define_pdn_grid -name fifos -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+    -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+add_pdn_connect -grid fifos -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,41 @@
+# ============================================================================
+# settings.tcl : top-level settings by stage
+# ============================================================================
+
+set top_module      dmu
+set macro_masters   {fakeregfile_64x64}
+set hard_blocks     {dmu_tile}
+
+# Memories inside the hardened blocks, which synthesis reads as black boxes
+set block_macro_masters {fakeram7_64x256 fakeram_256x128}
+
+# Constraints by mode, the first is the one the flow closes
+set sdc_files(func)  {constraints/dmu.func.sdc}
+set sdc_files(shift) {constraints/dmu.shift.sdc}
+set clock_period_ps   943
+
+# Floorplan
+# A halo of four rows keeps cells off the tiles' and macros' pin mouths while
+# leaving 9.7 um of rows in a channel between two tiles.
+set macro_halo_um    1.08
+
+# FIFO macros, east_column or channel_ends (see floorplan.tcl)
+# At the first global route channel_ends overflowed by 95,481 against
+# 57,068, and its turned macros lose track snapping and their supply vias.
+set fifo_arrangement east_column
+
+# Scan chains by clock net, each a list of scan port indices
+# Chains 0 to 19 belong to the tiles, and chain 27 to the control domain.
+set scan_chains      {clk {20 21 22 23 24 25 26} ctl_clk {27}}
+
+# Spare-cell anchors, a cluster beside each
+set spare_anchors    {fifo_level fifo_level* status_read s_axil_rdata*}
+
+# Placement
+set place_density    0.62
+
+# Routing
+# Clock nets start on M4, above the rails and the cell pins' layers.
+set min_routing_layer       M2
+set min_clock_routing_layer M4
+set max_routing_layer       M7

@@ -1,0 +1,45 @@
+# ============================================================================
+# top.mk : top-level trial route, pictures and floorplan check
+# ============================================================================
+
+TRIAL_STAGE ?= 4_1_gpl
+XVFB        := xvfb-run -a -s "-screen 0 1920x1080x24"
+
+.PHONY: route-trial check-floorplan check-floorplan-bad
+
+# Global route of a placed top, with overflow by channel and pictures
+route-trial: build/dmu/$(TRIAL_STAGE).odb
+	LEVEL=dmu BUILD_DIR=build/dmu TRIAL_STAGE=$(TRIAL_STAGE) XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+	    $(XVFB) openroad -no_init -no_splash -gui -exit -threads $(THREADS) \
+	    -log build/dmu/logs/route_trial.log flow/dmu/route_trial.tcl > /dev/null 2>&1 \
+	    || (tail -20 build/dmu/logs/route_trial.log; exit 1)
+	@cat build/dmu/reports/$(notdir $(TRIAL_STAGE)).channels.rpt
+	@grep "_route: WNS" build/dmu/logs/route_trial.log
+
+# Floorplan and scan targets of the level's placed database
+CHECK_STAGE ?= 4_place
+
+check-floorplan:
+	LEVEL=$(LEVEL) CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb \
+	    $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	    || (grep "check_floorplan" $(LOGS)/check_floorplan.log; exit 1)
+	@grep "check_floorplan" $(LOGS)/check_floorplan.log
+
+# The check must fail on a top with a FIFO macro turned and moved and a rows
+# pin moved to the west edge
+GOOD_DB ?= build/dmu/$(CHECK_STAGE).odb
+
+check-floorplan-bad: $(GOOD_DB)
+	mkdir -p build/dmu/tests
+	LEVEL=dmu BUILD_DIR=build/dmu GOOD_DB=$(GOOD_DB) \
+	    BAD_DB=build/dmu/tests/bad_floorplan.odb \
+	    $(OPENROAD) -log build/dmu/tests/make_bad.log tests/cases/check_floorplan_bad.tcl > /dev/null
+	LEVEL=dmu CHECK_DB=build/dmu/tests/bad_floorplan.odb \
+	    $(OPENROAD) -log build/dmu/tests/check_bad.log scripts/check_floorplan.tcl > /dev/null; \
+	    status=$$?; grep "check_floorplan" build/dmu/tests/check_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
+	@for kind in orientation pins channels; do \
+	    grep -q "check_floorplan: FAIL $$kind:" build/dmu/tests/check_bad.log \
+	        || (echo "check-floorplan-bad: no $$kind failure"; exit 1) || exit 1; \
+	done
+	@echo "check-floorplan-bad: the check fails the bad floorplan as it should"

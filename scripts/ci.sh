@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+OUT=build/signoff
+mkdir -p "$OUT" build/ci
+passed=0
+failed=0
+failures=""
+
+# ---- One step --------------------------------------------------------------
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start
+    start=$(date +%s)
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: PASS $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
+        tail -15 "$log"
+    fi
+}
+
+# A sign-off run passes only with its own verdict line
+signoff_step() {
+    local log="$1"
+    shift
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$log"
+}
+
+# ---- Function --------------------------------------------------------------
+step tile-bench    signoff_step build/ci/tile-bench.run signoff/dmu_tile.toml \
+                   --only lock,design,bench --out "$OUT/ci-tile-bench"
+step top-function  signoff_step build/ci/top-function.run signoff/dmu.toml \
+                   --only lock,design,bench,coverage,mutants --out "$OUT/ci-top-function"
+step units         make test-units test-units-fault
+
+# ---- Partition through global placement -----------------------------------
+step tile-place    make ci-place THREADS="$THREADS"
+step tile-floorplan make check-floorplan LEVEL=dmu_tile CHECK_STAGE=4_2_scan THREADS="$THREADS"
+step tile-early    signoff_step build/ci/tile-early.run signoff/dmu_tile.toml \
+                   --early build/dmu_tile/4_2_scan.odb --out "$OUT/ci-tile-early"
+
+# ---- Top from its synthesized netlist --------------------------------------
+step top-synth     make synth LEVEL=dmu THREADS="$THREADS"
+step top-early     signoff_step build/ci/top-early.run signoff/dmu.toml \
+                   --early build/dmu/1_synth.v --out "$OUT/ci-top-early"
+
+# ---- Verdict ---------------------------------------------------------------
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ] || { echo "ci: failed:$failures"; exit 1; }
