@@ -49,9 +49,13 @@ step units         make test-units test-units-fault
 
 # ---- Partition through global placement -----------------------------------
 step tile-place    make ci-place THREADS="$THREADS"
-step tile-floorplan make check-floorplan LEVEL=dmu_tile CHECK_STAGE=4_2_scan THREADS="$THREADS"
+
+# Keep-outs hold only after legalisation, so the floorplan check reads the
+# detailed placement
+step tile-legal    make place LEVEL=dmu_tile THREADS="$THREADS"
+step tile-floorplan make check-floorplan LEVEL=dmu_tile CHECK_STAGE=4_place THREADS="$THREADS"
 step tile-early    signoff_step build/ci/tile-early.run signoff/dmu_tile.toml \
-                   --early build/dmu_tile/4_2_scan.odb --out "$OUT/ci-tile-early"
+                   --early build/dmu_tile/4_place.odb --out "$OUT/ci-tile-early"
 
 # ---- Top from its synthesized netlist --------------------------------------
 step top-synth     make synth LEVEL=dmu THREADS="$THREADS"

@@ -54,3 +54,47 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ---- Ports beyond the specification's budgets --------------------------------
+# Scan shift reuses the functional budgets of each interface
+[[timing.port]]
+name      = "s_codes_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "s_load_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "m_rows_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Scan ports, clocks and resets: 40% of the core period, as at the tile's edge
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+

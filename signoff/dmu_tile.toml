@@ -39,3 +39,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ---- Ports -------------------------------------------------------------------
+# Every tile port is registered on both sides of the boundary, and the top
+# spends 40% of the period on its flop and channel wire
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
