@@ -46,6 +46,7 @@ step tile-bench    signoff_step build/ci/tile-bench.run signoff/dmu_tile.toml \
 step top-function  signoff_step build/ci/top-function.run signoff/dmu.toml \
                    --only lock,design,bench,coverage,mutants --out "$OUT/ci-top-function"
 step units         make test-units test-units-fault
+step reset-x       make reset-x reset-x-fault
 
 # ---- Partition through global placement -----------------------------------
 step tile-place    make ci-place THREADS="$THREADS"
@@ -54,6 +55,7 @@ step tile-place    make ci-place THREADS="$THREADS"
 # detailed placement
 step tile-legal    make place LEVEL=dmu_tile THREADS="$THREADS"
 step tile-floorplan make check-floorplan LEVEL=dmu_tile CHECK_STAGE=4_place THREADS="$THREADS"
+step tile-scan     make scan-shift scan-shift-fault LEVEL=dmu_tile SCAN_DB=build/dmu_tile/4_place.odb
 step tile-early    signoff_step build/ci/tile-early.run signoff/dmu_tile.toml \
                    --early build/dmu_tile/4_place.odb --out "$OUT/ci-tile-early"
 
