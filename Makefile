@@ -142,6 +142,7 @@ abstract:
 # Protocol models and unit benches
 include models/murphi/model.mk
 include tests/units.mk
+include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Cleaning
