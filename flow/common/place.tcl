@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : design repair and detailed placement
+# place.tcl : design repair, setup repair and detailed placement
 # ============================================================================
 
 source flow/common/platform.tcl
@@ -16,10 +16,19 @@ unset_case_analysis [get_ports scan_en]
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -verbose
+
+# Setup
+# Setup is repaired in functional mode, with the scan enable held low as its
+# SDC holds it, since shift runs at 100 MHz.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -verbose
+unset_case_analysis [get_ports scan_en]
 write_stage_db 4_3_repair
 
 # Legal placement
-detailed_placement
+# A port buffer beside a FIFO macro of the top can find its nearest free
+# site farther off than the default of 27 um (500 sites, 100 rows).
+detailed_placement -max_displacement {100 50}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -99,6 +99,7 @@ proc spare_sites {anchors reach_um grid_um} {
         }
     }
 
+    set own_places 0
     while {[llength $uncovered]} {
         set best {}
         set best_count 0
@@ -113,6 +114,14 @@ proc spare_sites {anchors reach_um grid_um} {
                 set best $candidate
                 set best_count $count
             }
+        }
+        # A grid point rarely falls in a pocket between macros narrower than
+        # the grid, so flops that no grid point reaches offer their own places.
+        if {$best_count == 0 && !$own_places} {
+            set candidates $uncovered
+            set own_places 1
+            puts "Spares: [llength $uncovered] flops beyond reach of the grid, sites taken at flops"
+            continue
         }
         if {$best_count == 0} {
             error "[llength $uncovered] flops lie beyond $reach_um um of every spare site"

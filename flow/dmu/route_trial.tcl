@@ -30,19 +30,6 @@ global_route -allow_congestion -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 report_stage_timing ${tag}_route
 
-# Pictures
-# In the GUI, under a virtual display of 24-bit depth (the image writer fails
-# on the default 8-bit screen), the placement and the congestion map are
-# saved as well.
-if {[gui::enabled]} {
-    set die_box [[ord::get_db_block] getDieArea]
-    set area [list 0 0 [expr {[$die_box xMax] / 1000.0}] [expr {[$die_box yMax] / 1000.0}]]
-    gui::set_display_controls "Layers/*" visible false
-    save_image -resolution 0.4 -area $area [file normalize $build_dir/reports/$tag.layout.png]
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    save_image -resolution 0.4 -area $area [file normalize $build_dir/reports/$tag.congestion.png]
-}
-
 # Channels
 # Each gcell edge in the congestion report is counted in the channel that
 # holds its centre. The tiles' boxes bound the channels, the arms of the
@@ -124,3 +111,181 @@ foreach out [list stdout $report] {
     }
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Two PNG images of about 800 pixels a side are written without the GUI: the
+# placement with every cell coloured by the unit it serves, and the overflow
+# of the global route. A gate takes the unit of the first named register or
+# port that its output reaches, since synthesis leaves gates without names.
+set picture_pixels 800
+set scale          [expr {double($picture_pixels) * $dbu / [$die xMax]}]
+
+# Colour table by index, then name patterns of each unit
+set palette {
+    {16 16 16} {45 45 70} {30 60 120} {200 200 200} {110 110 110}
+    {200 80 255} {255 170 0} {255 60 60} {80 160 255} {60 220 90}
+    {0 220 220} {230 230 60} {255 140 200} {255 255 255}
+}
+set unit_patterns {
+    5  {u_head_buffer}
+    7  {^row_data}
+    6  {^u_packer}
+    8  {^(u_output_stage|u_row_fifo|m_rows)}
+    9  {^(return_|queue_|request_credit|response_)}
+    10 {^(table_write|cache_clear|s_load)}
+    11 {^(lane_|u_input|s_codes)}
+    12 {^(u_control|u_status|control_|s_axil|fifo_level|row_count|miss_count|u_ctl)}
+    13 {^spare_}
+}
+
+proc named_unit {name} {
+    global unit_patterns
+    if {[regexp {^_\d+_$} $name]} {
+        return ""
+    }
+    foreach {colour pattern} $unit_patterns {
+        if {[regexp $pattern $name]} {
+            return $colour
+        }
+    }
+    return 4
+}
+
+proc gate_unit {inst} {
+    global gate_units
+    set name [$inst getName]
+    if {[info exists gate_units($name)]} {
+        return $gate_units($name)
+    }
+    set gate_units($name) 4
+    set unit [named_unit $name]
+    if {$unit eq ""} {
+        set unit 4
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            foreach bterm [$net getBTerms] {
+                set unit [named_unit [$bterm getName]]
+            }
+            foreach load [$net getITerms] {
+                if {$unit != 4} {
+                    break
+                }
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    set unit [gate_unit [$load getInst]]
+                }
+            }
+        }
+    }
+    set gate_units($name) $unit
+    return $unit
+}
+
+proc blank_canvas {} {
+    global picture_pixels
+    return [lrepeat $picture_pixels [lrepeat $picture_pixels 0]]
+}
+
+proc paint {canvas_name x1 y1 x2 y2 colour {outline 0}} {
+    upvar $canvas_name canvas
+    global scale picture_pixels
+    set last [expr {$picture_pixels - 1}]
+    set left   [expr {max(0, min($last, int($x1 * $scale)))}]
+    set right  [expr {max($left, min($last, int($x2 * $scale) - 1))}]
+    set top    [expr {max(0, min($last, $picture_pixels - 1 - int($y2 * $scale)))}]
+    set bottom [expr {max($top, min($last, $picture_pixels - 1 - int($y1 * $scale)))}]
+    for {set row $top} {$row <= $bottom} {incr row} {
+        if {$outline && $row != $top && $row != $bottom} {
+            lset canvas $row $left $colour
+            lset canvas $row $right $colour
+            continue
+        }
+        for {set column $left} {$column <= $right} {incr column} {
+            lset canvas $row $column $colour
+        }
+    }
+}
+
+proc png_chunk {type data} {
+    return [binary format I [string length $data]]$type$data[binary format I [zlib crc32 $type$data]]
+}
+
+proc write_png {file canvas} {
+    global palette picture_pixels
+    set pixels {}
+    foreach row $canvas {
+        set bytes {0}
+        foreach index $row {
+            lappend bytes {*}[lindex $palette $index]
+        }
+        append pixels [binary format c* $bytes]
+    }
+    set header [binary format IIccccc $picture_pixels $picture_pixels 8 2 0 0 0]
+    set channel [open $file wb]
+    puts -nonewline $channel [binary format c8 {137 80 78 71 13 10 26 10}]
+    puts -nonewline $channel [png_chunk IHDR $header]
+    puts -nonewline $channel [png_chunk IDAT [zlib compress $pixels 9]]
+    puts -nonewline $channel [png_chunk IEND ""]
+    close $channel
+}
+
+proc paint_macros {canvas_name} {
+    upvar $canvas_name canvas
+    global dbu
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+        set fill [expr {[[$inst getMaster] getName] eq "dmu_tile" ? 1 : 2}]
+        paint canvas {*}$corners $fill
+        paint canvas {*}$corners 3 1
+    }
+}
+
+# Placement
+set canvas [blank_canvas]
+paint_macros canvas
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    set box [$inst getBBox]
+    paint canvas [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [gate_unit $inst]
+}
+write_png $build_dir/reports/$tag.placed.png $canvas
+
+# Congestion, each gcell shaded by its overflow summed over both directions
+set heat [blank_canvas]
+set pending_overflow ""
+foreach line [split $text \n] {
+    if {[regexp {^\s*(?:congestion information|comment):.*overflow:\s*(-?\d+)} $line -> value]} {
+        set pending_overflow $value
+    } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+        set key [list $x1 $y1 $x2 $y2]
+        if {![info exists gcell_overflow($key)]} {
+            set gcell_overflow($key) 0
+        }
+        incr gcell_overflow($key) $pending_overflow
+    }
+}
+set shades {}
+for {set step 0} {$step < 8} {incr step} {
+    lappend shades [list [expr {150 + 15 * $step}] [expr {36 * $step}] 0]
+}
+set heat_base [llength $palette]
+set palette [concat $palette $shades]
+paint_macros heat
+foreach key [array names gcell_overflow] {
+    set step [expr {max(0, min(7, $gcell_overflow($key) - 1))}]
+    paint heat {*}$key [expr {$heat_base + $step}]
+}
+write_png $build_dir/reports/$tag.congestion.png $heat

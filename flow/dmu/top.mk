@@ -3,16 +3,16 @@
 # ============================================================================
 
 TRIAL_STAGE ?= 4_1_gpl
-XVFB        := xvfb-run -a -s "-screen 0 1920x1080x24"
 
 .PHONY: route-trial check-floorplan check-floorplan-bad
 
 # Global route of a placed top, with overflow by channel and pictures
 route-trial: build/dmu/$(TRIAL_STAGE).odb
-	LEVEL=dmu BUILD_DIR=build/dmu TRIAL_STAGE=$(TRIAL_STAGE) XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
-	    $(XVFB) openroad -no_init -no_splash -gui -exit -threads $(THREADS) \
-	    -log build/dmu/logs/route_trial.log flow/dmu/route_trial.tcl > /dev/null 2>&1 \
+	LEVEL=dmu BUILD_DIR=build/dmu TRIAL_STAGE=$(TRIAL_STAGE) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    -log build/dmu/logs/route_trial.log flow/dmu/route_trial.tcl > /dev/null \
 	    || (tail -20 build/dmu/logs/route_trial.log; exit 1)
+	cp build/dmu/reports/$(notdir $(TRIAL_STAGE)).placed.png build/dmu/reports/dmu_placed.png
 	@cat build/dmu/reports/$(notdir $(TRIAL_STAGE)).channels.rpt
 	@grep "_route: WNS" build/dmu/logs/route_trial.log
 
@@ -25,8 +25,8 @@ check-floorplan:
 	    || (grep "check_floorplan" $(LOGS)/check_floorplan.log; exit 1)
 	@grep "check_floorplan" $(LOGS)/check_floorplan.log
 
-# The check must fail on a top with a FIFO macro turned and moved and a rows
-# pin moved to the west edge
+# The check must fail on a top with a FIFO macro turned, a tile moved and a
+# rows pin moved to the west edge
 GOOD_DB ?= build/dmu/$(CHECK_STAGE).odb
 
 check-floorplan-bad: $(GOOD_DB)
