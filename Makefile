@@ -16,7 +16,7 @@ export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
 export RTL_FILES := $(RTL_$(LEVEL))
 
-.PHONY: synth floorplan pdn place ci ci-place abstract clean-level FORCE
+.PHONY: synth floorplan pdn place cts grt route final views ci ci-place abstract clean-level FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -40,6 +40,12 @@ GPL_IN        := $(OPENROAD_TCL) $(SDC) $(BUILD)/3_pdn.odb flow/common/place_glo
 SCAN_IN       := $(OPENROAD_TCL) $(SDC) $(BUILD)/4_1_gpl.odb flow/common/place_scan.tcl \
                  flow/common/scan.tcl flow/common/spares.tcl
 PLACE_IN      := $(OPENROAD_TCL) $(SDC) $(BUILD)/4_2_scan.odb flow/common/place.tcl
+CTS_TCL       := $(OPENROAD_TCL) flow/$(LEVEL)/settings_cts.tcl
+ROUTE_TCL     := $(OPENROAD_TCL) flow/$(LEVEL)/settings_route.tcl
+CTS_IN        := $(CTS_TCL) $(SDC) $(BUILD)/4_place.odb flow/common/cts.tcl
+GRT_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/5_cts.odb flow/common/route.tcl
+ROUTE_IN      := $(ROUTE_TCL) $(BUILD)/6_1_grt.odb flow/common/route.tcl
+FINAL_IN      := $(ROUTE_TCL) $(BUILD)/6_route.odb flow/common/final.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -49,6 +55,10 @@ synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+grt:       $(BUILD)/6_1_grt.odb
+route:     $(BUILD)/6_route.odb
+final:     $(BUILD)/6_final.gds $(LOGS)/6_report_func.log $(LOGS)/6_report_shift.log
 
 $(BUILD)/1_synth.key: FORCE
 	@$(STAMP) $@ $(SYNTH_IN)
@@ -97,6 +107,70 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.key
 	    || (tail -20 $(LOGS)/4_place.log; exit 1)
 	@grep "4_place: WNS" $(LOGS)/4_place.log
 
+$(BUILD)/5_cts.key: $(BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ $(CTS_IN)
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.key
+	$(OPENROAD) -log $(LOGS)/5_cts.log flow/common/cts.tcl > /dev/null \
+	    || (tail -20 $(LOGS)/5_cts.log; exit 1)
+	@grep "5_cts: " $(LOGS)/5_cts.log
+
+$(BUILD)/6_1_grt.key: $(BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ $(GRT_IN)
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/6_1_grt.key
+	ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/6_1_grt.log flow/common/route.tcl > /dev/null \
+	    || (tail -20 $(LOGS)/6_1_grt.log; exit 1)
+	@grep "6_1_grt: \|^Total  " $(LOGS)/6_1_grt.log
+
+$(BUILD)/6_route.key: $(BUILD)/6_1_grt.odb FORCE
+	@$(STAMP) $@ $(ROUTE_IN)
+
+$(BUILD)/6_route.odb: $(BUILD)/6_route.key
+	ROUTE_STEP=detailed $(OPENROAD) -log $(LOGS)/6_route.log flow/common/route.tcl > /dev/null \
+	    || (tail -20 $(LOGS)/6_route.log; exit 1)
+	@grep "DRT-0199\|6_route: " $(LOGS)/6_route.log | tail -3
+
+$(BUILD)/6_final.key: $(BUILD)/6_route.odb FORCE
+	@$(STAMP) $@ $(FINAL_IN)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/common/final.tcl > /dev/null \
+	    || (tail -20 $(LOGS)/6_final.log; exit 1)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
+# Routed timing, one mode a session
+$(LOGS)/6_report_%.log: $(BUILD)/6_final.spef $(SDC) flow/common/report.tcl
+	REPORT_MODE=$* $(OPENROAD) -log $@ flow/common/report.tcl > /dev/null || (tail -20 $@; exit 1)
+	@grep "^6_final " $@
+
+# ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+
+# KLayout reads a run-time copy of the platform's technology file, which
+# keeps its layer map and lists the LEF files relative to the DEF's folder.
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS       := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS_dmu_tile := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(BUILD)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ --reference-dir $(BUILD) \
+	    --lef-files $(KIT_LEFS) $(MACRO_LEFS_$(LEVEL))
+
+# The memories have no layout, so their cells stay empty in the stream
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	    -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(KIT_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/objects/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
+	    || (tail -20 $(LOGS)/6_gds.log; exit 1)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -123,18 +197,39 @@ ci-check-%: FORCE
 # Views of the partition for the top
 # ----------------------------------------------------------------------------
 
-# Taken from the partition's most advanced database
+# Taken from the partition's most advanced database, with its parasitics
+# once it is final
 TILE_LATEST = $(lastword $(wildcard build/dmu_tile/2_floorplan.odb build/dmu_tile/3_pdn.odb \
-                  build/dmu_tile/4_place.odb build/dmu_tile/5_cts.odb build/dmu_tile/6_route.odb))
+                  build/dmu_tile/4_place.odb build/dmu_tile/5_cts.odb build/dmu_tile/6_1_grt.odb \
+                  build/dmu_tile/6_route.odb build/dmu_tile/6_final.odb))
+TILE_SPEF   = $(if $(filter %/6_final.odb,$(TILE_LATEST)),build/dmu_tile/6_final.spef)
 
 abstract:
 	@test -n "$(TILE_LATEST)" || (echo "abstract: no partition database in build/dmu_tile"; exit 1)
 	mkdir -p build/dmu_tile/abstract build/dmu_tile/logs
 	for role in slow typical fast; do \
 	    LEVEL=dmu_tile BUILD_DIR=build/dmu_tile ABSTRACT_DB=$(TILE_LATEST) ABSTRACT_ROLE=$$role \
+	    ABSTRACT_DIR=build/dmu_tile/abstract ABSTRACT_SPEF=$(TILE_SPEF) \
 	        $(OPENROAD) -log build/dmu_tile/logs/abstract_$$role.log flow/common/abstract.tcl > /dev/null \
 	        || exit 1; \
 	done
+
+# Hand-off views from the final database, one corner a session
+VIEWS := $(BUILD)/views
+
+views: $(addprefix $(VIEWS)/$(LEVEL),.lef _slow.lib _typical.lib _fast.lib .v .sdc)
+
+$(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(OPENROAD_TCL) $(SDC) flow/common/abstract.tcl
+	@mkdir -p $(VIEWS)
+	ABSTRACT_DB=$(BUILD)/6_final.odb ABSTRACT_SPEF=$(BUILD)/6_final.spef ABSTRACT_ROLE=$* \
+	ABSTRACT_DIR=$(VIEWS) $(OPENROAD) -log $(LOGS)/views_$*.log flow/common/abstract.tcl > /dev/null \
+	    || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).sdc: $(VIEWS)/$(LEVEL)_slow.lib ;
+
+$(VIEWS)/$(LEVEL).v: $(BUILD)/6_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # Top-level trial route and floorplan checks
 -include flow/dmu/top.mk

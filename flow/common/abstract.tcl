@@ -6,11 +6,21 @@ source flow/common/platform.tcl
 
 # One corner a session, since with several loaded every view takes the slow
 # clock-to-output and hides hold misses at the top
-set role     $::env(ABSTRACT_ROLE)
-set database $::env(ABSTRACT_DB)
+set role       $::env(ABSTRACT_ROLE)
+set database   $::env(ABSTRACT_DB)
+set output_dir $::env(ABSTRACT_DIR)
+file mkdir $output_dir
 
 read_db $database
 read_timing_views $role
+
+# Routed databases come with their extracted parasitics
+set_wire_models
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+    read_spef -corner $role $::env(ABSTRACT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # The clock port's driver would enter every arc, so the views leave it out
 set sdc_ideal_drivers 1
@@ -18,9 +28,10 @@ if {[regexp {^[56]_} [file tail $database]]} {
     set ::clock_tree_built 1
 }
 read_constraints func
-set_wire_models
-estimate_parasitics -placement
 
-write_timing_model -library_name dmu_tile_$role $build_dir/abstract/dmu_tile_$role.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/abstract/dmu_tile.lef
+write_timing_model -library_name dmu_tile_$role $output_dir/dmu_tile_$role.lib
+if {$role eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $output_dir/dmu_tile.lef
+    write_sdc -no_timestamp $output_dir/dmu_tile.sdc
+}
 puts "Abstract: $role views from $database"

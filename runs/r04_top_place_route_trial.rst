@@ -1,5 +1,5 @@
 =============================================
-R03 Top placement and global route trials
+R04 Top placement and global route trials
 =============================================
 
 :Level: ``dmu``

@@ -1,0 +1,37 @@
+# ============================================================================
+# final.tcl : fill, final database, DEF, netlist and parasitics
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/$level/settings_route.tcl
+
+read_db $build_dir/6_route.odb
+report_cell_counts 6_final
+
+# Fill
+# Every gap in every row gets a filler, and the taps stay where they are.
+filler_placement $fill_cells
+check_placement -verbose
+
+report_design_area
+write_stage_db 6_final
+write_def $build_dir/6_final.def
+
+# Netlist without physical-only cells
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+
+# Parasitics
+# Extraction leaves the router's patches out of the database, so it runs
+# only after the database and the DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/6_final.spef
+file delete $top_module.totCap

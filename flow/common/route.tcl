@@ -1,0 +1,112 @@
+# ============================================================================
+# route.tcl : global route with repair, then detailed route
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/$level/settings_cts.tcl
+source flow/$level/settings_route.tcl
+
+set route_step $::env(ROUTE_STEP)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+if {$route_step eq "global"} {
+    read_db $build_dir/5_cts.odb
+    read_timing_views {slow fast}
+    set_wire_models
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_constraints func
+    set_flow_dont_use
+
+    # Shift paths get hold repair only while the scan enable is free
+    unset_case_analysis [get_ports scan_en]
+
+    set_routing_layers \
+        -signal $min_routing_layer-$max_routing_layer \
+        -clock  $min_clock_routing_layer-$max_routing_layer
+    dict for {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    global_route \
+        -congestion_report_file $build_dir/reports/6_1_grt.congestion.rpt \
+        -verbose
+    estimate_parasitics -global_routing
+
+    # Setup is judged in functional mode, since with the scan enable free its
+    # net is timed at the functional period, and hold with it free.
+    set_case_analysis 0 [get_ports scan_en]
+    set worst_setup [sta::worst_slack -scene slow -max]
+    unset_case_analysis [get_ports scan_en]
+    set worst_hold [sta::worst_slack -scene fast -min]
+    puts [format "6_1_grt: before repair, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+              $worst_setup $worst_hold]
+
+    # Repair on routed wire estimates
+    # Buffers are not removed here, because a removed instance left the
+    # router's pin access pointing at nothing (DRT-9419).
+    if {$worst_setup < 0 || $worst_hold < 0} {
+        global_route -start_incremental
+        set_case_analysis 0 [get_ports scan_en]
+        repair_timing -setup \
+            -setup_margin        $setup_margin_ps \
+            -repair_tns          100 \
+            -skip_buffer_removal \
+            -verbose
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold \
+            -setup_margin        $setup_margin_ps \
+            -hold_margin         $route_hold_margin_ps \
+            -verbose
+        detailed_placement
+        global_route -end_incremental \
+            -congestion_report_file $build_dir/reports/6_1_grt.congestion_repair.rpt
+        check_placement -verbose
+        estimate_parasitics -global_routing
+    }
+
+    # Reports in functional mode
+    set_case_analysis 0 [get_ports scan_en]
+    report_stage_timing 6_1_grt
+    foreach corner {slow fast} {
+        puts [format "6_1_grt: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+                  [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+    }
+    report_design_area
+    report_cell_counts 6_1_grt
+    write_stage_db 6_1_grt
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+if {$route_step eq "detailed"} {
+    read_db $build_dir/6_1_grt.odb
+
+    # Wires of type FIXED stall the router, which can move none of them
+    set fixed_wires 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && ![$net isSpecial] && [$net getWireType] eq "FIXED"} {
+            $net setWireType ROUTED
+            incr fixed_wires
+        }
+    }
+    puts "6_route: $fixed_wires fixed signal wires released"
+
+    set_routing_layers \
+        -signal $min_routing_layer-$max_routing_layer \
+        -clock  $min_clock_routing_layer-$max_routing_layer
+    detailed_route \
+        -output_drc           $build_dir/reports/6_route.drc.rpt \
+        -drc_report_iter_step 5 \
+        -droute_end_iter      $detail_route_passes \
+        -verbose              1
+
+    report_design_area
+    write_stage_db 6_route
+}
