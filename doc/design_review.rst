@@ -58,8 +58,10 @@ bench runs by their test names.
      - The die is ringed with 12 um channels (about 300 x 300 um) and the
        packed row is split over the east arm and the north and south
        channels.
-     - global route of the first top placement, with each channel's overflow
-       in the runs records (not yet run)
+     - global route trials of the top placement, runs record R04. The
+       split was tried with fences and raised the total overflow. The top
+       still overflows by 47,458 at the mouths of the centre arms, which
+       needs a new tile pin plan (open).
    * - R5
      - With 130 um tiles, 12 + 130 + 12 + 130 + 26 = 310 um leaves a 26 um
        strip east of tiles 1 and 3, wider than the 12 um channel limit.
@@ -68,8 +70,10 @@ bench runs by their test names.
        spread along the east channel, or laid along the north and south
        channels, with standard-cell pockets. A single column of eight macros
        cannot escape its 1,664 pins through 3.6 um and is excluded.
-     - floorplan check of the channel widths (not yet run), global route of
-       the first top placement (not yet run)
+     - floorplan check (``make check-floorplan``) on the placed top, with
+       channels of 11.84 to 11.92 um. The macros stand upright in one column
+       with pockets of about 8.5 um, and their escape through those pockets
+       is judged by the global route of runs record R04 (open).
    * - R6
      - A lane output register is popped by a registered signal from the top.
        The next row appears two cycles later, so at most 0.5 rows per cycle
@@ -128,8 +132,8 @@ bench runs by their test names.
      - Each raw reset passes through plain flops of its own domain, so both
        assertion and release are synchronous.
      - bench runs core_reset and ctl_reset with the reset asserted in
-       mid-traffic, crossings check of sign-off (not yet run on a layout),
-       four-state reset simulation (not yet built)
+       mid-traffic, four-state reset simulation (``make reset-x``),
+       crossings check of sign-off (not yet run on a layout)
    * - C3
      - The register write strobe lasts two core cycles. A FIFO level event in
        the second cycle is erased by a write of one to sticky bit 8.
@@ -149,4 +153,5 @@ spare-cell areas, and found them within budget.
 
 The bench runs, the two models with their broken variants and the unit bench
 named above exist at this revision. The entries marked not yet run or not yet
-built have no result, and R4, R5, R9 and C3 are not yet covered.
+built have no result. R4 and R5 are open, and R9 and C3 wait for the B1
+bench.

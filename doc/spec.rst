@@ -492,7 +492,11 @@ core at 53%, (5,769 + 3,502) / 0.53                     17,492 um2
 side, square root                                       132.3 um
 ======================================================  ==========
 
-The tile's core is 132 x 132 um (17,424 um2, 53.2%).
+The first synthesis gave 3,294 um2 of standard cells before scan, so the flow
+expects 4,160 um2 after scan, clock tree and repair. The tile's core is
+therefore (5,769 + 4,160) / 0.53 = 18,734 um2, drawn as 137.16 um square inside
+a 138.24 um die. The clock tree stage measured 52% utilization
+(Platypus-DMU runs, R02 and R03).
 
 9.2 Tile placement
 ------------------
@@ -525,14 +529,16 @@ Tile         Position     Orientation
 ===========  ===========  ===========
 
 Every gap between tiles, and between a tile and the die edge, is a channel of
-at most 12 um. The die side is 3 x 12 + 2 x 132 = 300 um, and the die is about
-300 x 300 um (90,000 um2). A wider strip on one side breaks the channel limit
+at most 12 um. With the planned 132 um tiles the die side is
+3 x 12 + 2 x 132 = 300 um. The drawn tile is 138.24 um, and channels of 44 rows
+(11.84 to 11.92 um, leaving room for the track snap of mirrored tiles) give a
+321.84 um square die. A wider strip on one side breaks the channel limit
 (Platypus-DMU design review, R5).
 
-The channels take 90,000 - 4 x 17,424 = 20,304 um2. The top's own content is
-estimated at 2,670 um2 of standard cells (16,000 cells at the tile's average of
-3,502 / 21,000 = 0.167 um2), 80 um2 of spare cells and 1,873 um2 of FIFO macros
-(eight of 8.36 x 28.00 um), together 4,620 um2 or 23% of the channel area. The
+The channels take 321.84^2 - 4 x 138.24^2 = 27,139 um2. The top's first
+synthesis gave 20,851 logic cells and 2,787 um2 of standard cells, with
+1,873 um2 of FIFO macros (eight of 8.36 x 28.00 um), together 4,660 um2 or 17%
+of the channel area. The plan's estimate was 16,000 cells. The
 rest is left to the wiring, which sets the channel sizes. The top's contents
 are placed by region as listed below.
 

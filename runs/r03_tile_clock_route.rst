@@ -40,7 +40,7 @@ Item                        first tree      final tree
 register insertion          237 to 272 ps   200 to 225 ps
 memory clock pins           295 to 312 ps   249 ps at most
 setup WNS after repair      +82 ps          +83 ps
-hold WNS (fast) after repair  +8 ps         +8 ps
+hold WNS (fast corner)      +8 ps           +8 ps
 hold buffers                2,798           2,205
 ==========================  ==============  ==============
 

@@ -44,20 +44,18 @@ router's overflow in each region (horizontal H, vertical V). The router's
 report stops at 10,000 entries in each direction, so only the totals are
 complete.
 
-==========================================  =======  =====  =====  ======  ===============
-Trial                                       total    east   centre centre  over tiles
-                                                     V      vert.  horiz.  H / V
-                                                            V      H
-==========================================  =======  =====  =====  ======  ===============
-no fences, density 0.62                     56,830   1,251  1,348  2,846   12,696 / 11,424
-row flops fenced in the east arm            223,696  1,344  2,448  2,131   15,724 / 14,895
-head buffers fenced north and south         123,047  496    867    1,852   13,100 / 12,463
-same fences, shorter                        63,001   1,083  790    2,485   13,088 / 11,496
-same, with the packer's pair stages         71,258   1,038  236    2,657   12,970 / 11,029
-no fences, density 0.45                     79,527   970    942    2,388   13,163 / 12,384
-no fences, density 0.80                     45,663   1,491  1,234  3,706   13,262 / 12,005
-no fences, 0.62, timing-driven (kept)       47,458   1,025  1,280  3,554   12,934 / 11,634
-==========================================  =======  =====  =====  ======  ===============
+=====================================  =======  ======  =================  ===================  ================
+Trial                                  total    east V  centre vertical V  centre horizontal H  over tiles H / V
+=====================================  =======  ======  =================  ===================  ================
+no fences, density 0.62                56,830   1,251   1,348              2,846                12,696 / 11,424
+row flops fenced in the east arm       223,696  1,344   2,448              2,131                15,724 / 14,895
+head buffers fenced north and south    123,047  496     867                1,852                13,100 / 12,463
+same fences, shorter                   63,001   1,083   790                2,485                13,088 / 11,496
+same, with the packer's pair stages    71,258   1,038   236                2,657                12,970 / 11,029
+no fences, density 0.45                79,527   970     942                2,388                13,163 / 12,384
+no fences, density 0.80                45,663   1,491   1,234              3,706                13,262 / 12,005
+no fences, 0.62, timing-driven (kept)  47,458   1,025   1,280              3,554                12,934 / 11,634
+=====================================  =======  ======  =================  ===================  ================
 
 The west, north and south channels stayed empty of overflow in every trial.
 Fences cut the vertical arm's overflow by up to 82%, but added 24 to 32% of

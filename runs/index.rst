@@ -1,0 +1,32 @@
+=================
+Platypus-DMU runs
+=================
+
+The table lists every run that decided something, with the stage it reached.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of
+setup uncertainty. Hold is at the fast corner. Area is the level's cell and
+macro area over the core, as the placer reports it. A dash means the stage did
+not produce the figure.
+
+======  ============  ===================  ========  ========  =========  ========  =====  =============
+Record  Level         Stage reached        WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)
+======  ============  ===================  ========  ========  =========  ========  =====  =============
+R01     ``dmu_tile``  synthesis, depth 16  -         -         -          -         -      9,492 (Yosys)
+R01     ``dmu_tile``  synthesis, depth 12  -         -         -          -         -      8,944 (Yosys)
+R02     ``dmu_tile``  detailed placement   +117.8    0         -          -         -      9,584 (51%)
+R03     ``dmu_tile``  clock tree           +82.6     0         +8.0       -         -      9,797 (52%)
+R03     ``dmu_tile``  global route         +52.1     0         +2.1       0         -      -
+R03     ``dmu_tile``  detailed route       -         -         -          -         3,826  -
+R04     ``dmu``       global route trial   -         -         -          57,068    -      -
+R04     ``dmu``       detailed placement   -9.8      -127.0    -          47,458    -      82,135 (85%)
+======  ============  ===================  ========  ========  =========  ========  =====  =============
+
+The tile's detailed route was still converging when its first session ended.
+The top's figures count the four tiles as macros.
+
+The records are:
+
+- R01, tile synthesis and the reorder depth (``r01_tile_synth_rob_depth.rst``)
+- R02, first tile placement (``r02_tile_place.rst``)
+- R03, tile clock tree and global route (``r03_tile_clock_route.rst``)
+- R04, top placement and global route trials (``r04_top_place_route_trial.rst``)
