@@ -11,6 +11,11 @@ set database $::env(CHECK_DB)
 source flow/common/views.tcl
 source flow/$level/settings.tcl
 
+# The partition keeps its routing layers with its routing settings
+if {[file exists flow/$level/settings_route.tcl]} {
+    source flow/$level/settings_route.tcl
+}
+
 set violations {}
 
 proc violation {check message} {
@@ -587,7 +592,7 @@ if {!$stitched} {
 # wire or hardened block's pin may lie above it. Signal wires are left to the
 # router, which takes its layers from the same setting.
 if {![info exists max_routing_layer]} {
-    violation layers "flow/$level/settings.tcl sets no max_routing_layer"
+    violation layers "the settings of $level set no max_routing_layer"
 } else {
     set limit_layer [$tech findLayer $routing_limit($level)]
     set flow_layer  [$tech findLayer $max_routing_layer]
