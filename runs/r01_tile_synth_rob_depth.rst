@@ -28,6 +28,9 @@ counts below.
 12              26,201       23,121        3,080        3,806   17.9%
 ==============  ===========  ============  ===========  ======  ==========
 
+The top, synthesized with the tile as a black box, gave 22,397 cells, of which
+20,851 are logic cells and 4,928 flops, against the plan's estimate of 16,000.
+
 Each reorder entry adds about 1,070 logic cells and 131 flops, so depths above
 12 only move further from the estimate. Yosys's own cell-area figure for the
 standard cells fell from 3,842 um2 to 3,294 um2.
