@@ -5,28 +5,46 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-8}"
+# Thread counts are pinned per level, since runs repeat exactly only at a
+# fixed count. The partition's layout runs beside the top's synthesis, its
+# sign-off run beside the top's layout, and the top's sign-off run beside
+# the flat checks.
+TILE_THREADS="${TILE_THREADS:-8}"
+TOP_THREADS="${TOP_THREADS:-12}"
 OUT=build/signoff
-mkdir -p "$OUT" build/signoff_steps
-passed=0
-failed=0
-failures=""
+STEPS=build/signoff_steps
+rm -rf "$STEPS"
+mkdir -p "$OUT" "$STEPS"
 
 # ---- One step --------------------------------------------------------------
+# Each step leaves its status in a file, so that steps may run side by side
 step() {
     local name="$1"
     shift
-    local log="build/signoff_steps/$name.log"
+    local log="$STEPS/$name.log"
     local start
     start=$(date +%s)
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
+        echo 0 > "$STEPS/$name.status"
         echo "signoff: PASS $name ($(( $(date +%s) - start )) s)"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
+        echo 1 > "$STEPS/$name.status"
         echo "signoff: FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
         tail -15 "$log"
+    fi
+}
+
+# A step that needs an earlier one fails at once when that one failed
+after() {
+    local need="$1"
+    local name="$2"
+    shift 2
+    if [ "$(cat "$STEPS/$need.status" 2>/dev/null)" = 0 ]; then
+        step "$name" "$@"
+    else
+        echo "needs $need, which failed" > "$STEPS/$name.log"
+        echo 1 > "$STEPS/$name.status"
+        echo "signoff: FAIL $name (needs $need)"
     fi
 }
 
@@ -40,29 +58,52 @@ signoff_step() {
     [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
 }
 
-# ---- Partition -------------------------------------------------------------
-step tile-layout    make final views LEVEL=dmu_tile THREADS="$THREADS"
-step tile-abstract  make abstract THREADS="$THREADS"
+tile_layout() {
+    make final views LEVEL=dmu_tile THREADS="$TILE_THREADS" && make abstract THREADS="$TILE_THREADS"
+}
 
-# ---- Top -------------------------------------------------------------------
-step top-layout     make final views LEVEL=dmu THREADS="$THREADS"
+# ---- Partition layout, top synthesis ---------------------------------------
+step tile-layout    tile_layout &
+step top-synth      make synth LEVEL=dmu THREADS="$TOP_THREADS" &
+wait
 
-# ---- Sign-off command ------------------------------------------------------
-step tile-signoff   signoff_step build/signoff_steps/tile-signoff.run signoff/dmu_tile.toml \
-                    --out "$OUT/dmu_tile"
-step top-signoff    signoff_step build/signoff_steps/top-signoff.run signoff/dmu.toml \
-                    --out "$OUT/dmu"
+# ---- Top layout, partition sign-off ----------------------------------------
+after tile-layout top-layout make final views LEVEL=dmu THREADS="$TOP_THREADS" &
+(
+    after tile-layout tile-signoff signoff_step "$STEPS/tile-signoff.run" signoff/dmu_tile.toml \
+        --out "$OUT/dmu_tile"
+    after tile-layout tile-floorplan make check-floorplan LEVEL=dmu_tile CHECK_STAGE=6_final \
+        THREADS="$TILE_THREADS"
+    after tile-layout tile-scan make scan-shift LEVEL=dmu_tile SCAN_DB=build/dmu_tile/6_final.odb
+) &
+wait
 
-# ---- Own checks ------------------------------------------------------------
-step tile-floorplan make check-floorplan LEVEL=dmu_tile CHECK_STAGE=6_final THREADS="$THREADS"
-step top-floorplan  make check-floorplan LEVEL=dmu CHECK_STAGE=6_final THREADS="$THREADS"
-step design-targets make design-targets
-step flat-timing    make -j3 flat-timing
-step ir-sum         make ir-sum
-step reset-x        make reset-x NETLIST="build/dmu/6_final.v build/dmu_tile/6_final.v"
-step tile-scan      make scan-shift LEVEL=dmu_tile SCAN_DB=build/dmu_tile/6_final.odb
-step top-scan       make scan-shift LEVEL=dmu SCAN_DB=build/dmu/6_final.odb
+# ---- Top sign-off, flat checks ---------------------------------------------
+after top-layout top-signoff signoff_step "$STEPS/top-signoff.run" signoff/dmu.toml \
+    --out "$OUT/dmu" &
+(
+    after top-layout top-floorplan make check-floorplan LEVEL=dmu CHECK_STAGE=6_final \
+        THREADS="$TOP_THREADS"
+    after top-layout design-targets make design-targets
+    after top-layout flat-timing make -j3 flat-timing
+    after top-layout reset-x make reset-x NETLIST="build/dmu/6_final.v build/dmu_tile/6_final.v"
+    after top-layout top-scan make scan-shift LEVEL=dmu SCAN_DB=build/dmu/6_final.odb
+) &
+wait
+after top-signoff ir-sum make ir-sum
 
 # ---- Verdict ---------------------------------------------------------------
+passed=0
+failed=0
+failures=""
+for status in "$STEPS"/*.status; do
+    name=$(basename "$status" .status)
+    if [ "$(cat "$status")" = 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+done
 echo "signoff: $passed passed, $failed failed"
 [ $failed -eq 0 ] || { echo "signoff: failed:$failures (open items: signoff/pending)"; exit 1; }

@@ -18,7 +18,7 @@ unset_case_analysis [get_ports scan_en]
 # Spare cells
 # Each cluster reaches every flop within 28 um, which leaves 2 um of the
 # 30 um rule for legalization.
-insert_spare_clusters $spare_anchors 28 10 0.03 clk
+insert_spare_clusters $spare_anchors 28 10 $spare_fraction clk
 
 # Scan chains
 stitch_scan_chains $scan_chains 10

@@ -160,9 +160,14 @@ proc insert_spare_clusters {anchors reach_um grid_um area_fraction clock_net} {
         set recipe_area [expr {$recipe_area + $count * [$master getWidth] * [$master getHeight]}]
     }
 
-    set sites [spare_sites $anchors $reach_um $grid_um]
-    set target [expr {$area_fraction * $cell_area}]
-    set copies [expr {max(1, int(ceil($target / ([llength $sites] * $recipe_area))))}]
+    # Whole copies are shared out over the clusters, the first clusters taking
+    # one more, so that the total lands within one copy of the target
+    set sites       [spare_sites $anchors $reach_um $grid_um]
+    set target      [expr {$area_fraction * $cell_area}]
+    set site_count  [llength $sites]
+    set total       [expr {max($site_count, int(ceil($target / $recipe_area)))}]
+    set base_copies [expr {$total / $site_count}]
+    set extra       [expr {$total % $site_count}]
 
     set clock  [$block findNet $clock_net]
     set enable [port_net $block scan_en]
@@ -177,6 +182,7 @@ proc insert_spare_clusters {anchors reach_um grid_um area_fraction clock_net} {
         connect_pin $tie L $low
         set cells [list $tie]
         set serial 0
+        set copies [expr {$base_copies + ($cluster < $extra ? 1 : 0)}]
         for {set copy 0} {$copy < $copies} {incr copy} {
             foreach {base count} $spare_recipe {
                 set master [spare_master $base]
@@ -215,8 +221,8 @@ proc insert_spare_clusters {anchors reach_um grid_um area_fraction clock_net} {
     }
 
     set ratio [expr {100.0 * $spare_area / $cell_area}]
-    puts [format "Spares: %d clusters of %d copies, %.1f um2, %.2f%% of %.1f um2 of cells" \
-              $cluster $copies [expr {$spare_area / double($dbu * $dbu)}] $ratio \
+    puts [format "Spares: %d clusters, %d copies in all, %.1f um2, %.2f%% of %.1f um2 of cells" \
+              $cluster $total [expr {$spare_area / double($dbu * $dbu)}] $ratio \
               [expr {$cell_area / double($dbu * $dbu)}]]
 
     set report [open $::build_dir/reports/spares.rpt w]

@@ -31,5 +31,10 @@ set scan_chains      {clk {20 21 22 23 24 25 26} ctl_clk {27}}
 # Spare-cell anchors, a cluster beside each
 set spare_anchors    {fifo_level fifo_level* status_read s_axil_rdata*}
 
+# Spare cells are sized at global placement, before the tree, repair and
+# port buffers add 12 to 15% of cell area (R05, R06), so 3.6% there leaves
+# more than the 3% of the final cell area that the specification asks for
+set spare_fraction   0.036
+
 # Placement
 set place_density    0.62

@@ -23,5 +23,10 @@ set scan_chains         {clk {0 1 2 3 4}}
 # Spare-cell anchors, a cluster beside each
 set spare_anchors       {arbiter u_bank.u_arbiter.*}
 
+# Spare cells are sized at global placement, before the tree, repair and
+# port buffers add 12 to 15% of cell area (R05, R06), so 3.6% there leaves
+# more than the 3% of the final cell area that the specification asks for
+set spare_fraction      0.036
+
 # Placement
 set place_density       0.62
