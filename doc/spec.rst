@@ -719,6 +719,13 @@ Spare-cell clusters take 3% of the standard-cell area at each level, about
 a cluster. Spare flops sit on the existing clock leaves and scan chains from A0
 on.
 
+The clusters are placed after global placement, before the clock tree, the
+timing repairs and the port buffers, which add 12 to 15% of cell area by the
+final database. Sized at 3% then, the tile's spares came to 2.77% of its final
+cell area. The flow therefore sizes them at 3.6% of the cell area at global
+placement, counted in whole copies of one cluster's recipe, and shares the
+copies out over the clusters, the first clusters taking one more.
+
 In the tile a square grid of sites at a pitch of at most 30 x 1.414 = 42.4 um
 covers every point within 30 um. Four sites per side at 33 um give 16 sites,
 and a site that falls on a macro moves to the macro's edge or is dropped where

@@ -29,6 +29,9 @@ R06     ``dmu``       detailed placement   -23.0     -45.5     -          -     
 R06     ``dmu``       clock tree           -28.2     -         +9.7       -         -       82,473 (85%)
 R06     ``dmu``       global route         -309.9    -21,194   -78.4      95,939    -       -
 R06     ``dmu``       final, two passes    -246.6    -19,464   -63.2      95,939    63,922  82,473 (85%)
+R08     ``dmu``       global route, A      -327.2    -22,097   -68.0      117,925   -       -
+R08     ``dmu``       global route, B1     -311.5    -30,858   -61.9      160,725   -       -
+R08     ``dmu``       global route, B2     -421.1    -37,573   -77.5      145,196   -       -
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -47,6 +50,7 @@ The records are:
 - R04, top placement and global route trials (``r04_top_place_route_trial.rst``)
 - R05, tile pin plan and routed tile (``r05_tile_pin_plan.rst``)
 - R06, top first pass to GDS (``r06_top_first_pass.rst``)
+- R08, top head and packer placement trials (``r08_top_anchor_trial.rst``)
 
 RTL freeze
 ==========

@@ -20,7 +20,17 @@ unset_case_analysis [get_ports scan_en]
 repair_tie_fanout -separation 5 [get_lib_pins */[primary_cell TIELOx1]/L]
 repair_tie_fanout -separation 5 [get_lib_pins */[primary_cell TIEHIx1]/H]
 
+# Anchored registers, where the level names them, hold for this placement only
+set anchored_insts {}
+if {[file exists flow/$level/anchors.tcl]} {
+    source flow/$level/anchors.tcl
+}
+
 global_placement -timing_driven -density $place_density
+
+foreach inst $anchored_insts {
+    $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_stage_timing 4_1_gpl

@@ -14,22 +14,31 @@ set_wire_models
 set_case_analysis 0 [get_ports scan_en]
 
 # Global route
-dict for {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# With TRIAL_CONGESTION the channels and pictures come from the congestion
+# report of an earlier global route, such as the flow's own stage.
+if {[info exists ::env(TRIAL_CONGESTION)] && $::env(TRIAL_CONGESTION) ne ""} {
+    set congestion_file $::env(TRIAL_CONGESTION)
+    if {![file exists $congestion_file]} {
+        error "no congestion report $congestion_file"
+    }
+} else {
+    dict for {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_routing_layers \
+        -signal $min_routing_layer-$max_routing_layer \
+        -clock  $min_clock_routing_layer-$max_routing_layer
+    set congestion_file $build_dir/reports/$tag.congestion.rpt
+
+    # Each extra iteration takes about a minute on the unrepaired netlist, and
+    # ten of them show where the overflow stays.
+    set congestion_iterations 10
+    global_route -allow_congestion -congestion_iterations $congestion_iterations \
+        -congestion_report_file $congestion_file -verbose
+
+    estimate_parasitics -global_routing
+    report_stage_timing ${tag}_route
 }
-set_routing_layers \
-    -signal $min_routing_layer-$max_routing_layer \
-    -clock  $min_clock_routing_layer-$max_routing_layer
-set congestion_file $build_dir/reports/$tag.congestion.rpt
-
-# Each extra iteration takes about a minute on the unrepaired netlist, and
-# ten of them show where the overflow stays.
-set congestion_iterations 10
-global_route -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $congestion_file -verbose
-
-estimate_parasitics -global_routing
-report_stage_timing ${tag}_route
 
 # Channels
 # Each gcell edge in the congestion report is counted in the channel that

@@ -37,4 +37,11 @@ set spare_anchors    {fifo_level fifo_level* status_read s_axil_rdata*}
 set spare_fraction   0.036
 
 # Placement
+# A density of 0.45 with the head anchors raised the global route's overflow
+# from 117,925 to 145,196 (runs record R08).
 set place_density    0.62
+
+# Registers held in their channels for global placement: none, heads or
+# heads_rows (anchors.tcl). Both sets raised the overflow of the global route
+# over that of R06 (runs record R08).
+set anchor_set       none

@@ -4,7 +4,7 @@
 
 TRIAL_STAGE ?= 4_1_gpl
 
-.PHONY: route-trial check-floorplan check-floorplan-bad layout-picture
+.PHONY: route-trial channel-report check-floorplan check-floorplan-bad layout-picture
 
 # Global route of a placed top, with overflow by channel and pictures
 route-trial: build/dmu/$(TRIAL_STAGE).odb
@@ -15,6 +15,15 @@ route-trial: build/dmu/$(TRIAL_STAGE).odb
 	cp build/dmu/reports/$(notdir $(TRIAL_STAGE)).placed.png build/dmu/reports/dmu_placed.png
 	@cat build/dmu/reports/$(notdir $(TRIAL_STAGE)).channels.rpt
 	@grep "_route: WNS" build/dmu/logs/route_trial.log
+
+# Overflow by channel and pictures from the flow's own global route
+channel-report: build/dmu/6_1_grt.odb
+	LEVEL=dmu BUILD_DIR=build/dmu TRIAL_STAGE=6_1_grt \
+	    TRIAL_CONGESTION=build/dmu/reports/6_1_grt.congestion.rpt \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    -log build/dmu/logs/channel_report.log flow/dmu/route_trial.tcl > /dev/null \
+	    || (tail -20 build/dmu/logs/channel_report.log; exit 1)
+	@cat build/dmu/reports/6_1_grt.channels.rpt
 
 # Floorplan and scan targets of the level's placed database
 CHECK_STAGE ?= 4_place
