@@ -94,10 +94,14 @@ foreach inst [$block getInsts] {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Standard cells, taps included, and macros over the core
+# Standard cells, taps included, and macros over the core. Filler cells are
+# left out, since they fill the rows of the final database.
 set occupied 0.0
 foreach inst [concat $macros $cells] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set occupied [expr {$occupied + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]

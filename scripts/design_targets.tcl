@@ -102,14 +102,14 @@ set failed [catch {
     # Spare cells
     # ------------------------------------------------------------------------
 
-    # The flow names each spare spare_CLUSTER_CELL_SERIAL and its cluster's
-    # tie cell spare_CLUSTER_tie. The ties are no spares and are left out.
+    # The flow names each spare spare_CLUSTER_CELL_SERIAL and the tie cell of
+    # each copy spare_CLUSTER_tieCOPY. The ties are no spares and are left out.
     set spare_area 0.0
     set spare_count 0
     set clusters [dict create]
     foreach inst $cells {
         set name [string map {\\ {}} [$inst getName]]
-        if {![regexp {^spare_(\d+)_(\S+)$} $name -> cluster cell] || $cell eq "tie"} {
+        if {![regexp {^spare_(\d+)_(\S+)$} $name -> cluster cell] || [string match tie* $cell]} {
             continue
         }
         set master [$inst getMaster]

@@ -139,7 +139,7 @@ proc spare_sites {anchors reach_um grid_um} {
 }
 
 # Clusters
-# Inputs share one tie cell per cluster. Gates and ties are dont_touch, the
+# The inputs of each copy share one tie cell. Gates and ties are dont_touch, the
 # flops are left free so that the tree builder can reach their clock pins.
 proc insert_spare_clusters {anchors reach_um grid_um area_fraction clock_net} {
     global spare_recipe
@@ -177,13 +177,17 @@ proc insert_spare_clusters {anchors reach_um grid_um area_fraction clock_net} {
     set cluster 0
     foreach site $sites {
         lassign $site x y
-        set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
-        set low [odb::dbNet_create $block spare_${cluster}_low]
-        connect_pin $tie L $low
-        set cells [list $tie]
+        set cells {}
         set serial 0
         set copies [expr {$base_copies + ($cluster < $extra ? 1 : 0)}]
         for {set copy 0} {$copy < $copies} {incr copy} {
+            # One tie cell a copy: a tie for a cluster of five copies drove
+            # 250 inputs and broke the slew limit
+            set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie${copy}]
+            set low [odb::dbNet_create $block spare_${cluster}_low${copy}]
+            connect_pin $tie L $low
+            lappend cells $tie
+            lappend fixed $tie $low
             foreach {base count} $spare_recipe {
                 set master [spare_master $base]
                 for {set index 0} {$index < $count} {incr index} {
@@ -210,7 +214,6 @@ proc insert_spare_clusters {anchors reach_um grid_um area_fraction clock_net} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
         }
-        lappend fixed $tie $low
         incr cluster
     }
 
