@@ -494,13 +494,14 @@ foreach inst $cells {
 # Every flop outside the reset synchronizers is a scan flop
 # A synchronizer's stages carry its instance name, except the last, which
 # flattening may name after its output net. That one is known by its D input,
-# fed by a named stage directly or through one buffer or inverter.
+# fed by a named stage directly or through buffers and inverters: the stage's
+# own inverter and, after repair, buffers ahead of it (up to eight in all).
 proc synchronizer_stage {inst} {
     if {[string match *sync* [$inst getName]]} {
         return 1
     }
     set driver [net_driver [[$inst findITerm D] getNet]]
-    if {$driver ne "NULL" && [is_repeater $driver]} {
+    for {set step 0} {$step < 8 && $driver ne "NULL" && [is_repeater $driver]} {incr step} {
         set driver [net_driver [[input_iterm $driver] getNet]]
     }
     return [expr {$driver ne "NULL" && [is_flop $driver] && [string match *sync* [$driver getName]]}]
