@@ -59,10 +59,11 @@ bench runs by their test names.
        packed row is split over the east arm and the north and south
        channels.
      - global route trials of the top placement, runs records R04 and R05,
-       and the routed top of R06. The split was tried with fences and raised
-       the total overflow. With the new tile pin plan the top overflows by
-       95,939 at the mouths of the centre arms, since the head buffers and
-       the packer stay in the centre cross (items P2 and P3, open).
+       and the routed tops of R06 and R07. The split was tried with fences
+       and raised the total overflow. With the new tile pin plan the top
+       overflows by 95,939 (R06) and 96,290 (R07) at the mouths of the centre
+       arms and over the tiles; holding the heads' registers in the north and
+       south channels raised it (R08, items P2 and P3, open).
    * - R5
      - With 130 um tiles, 12 + 130 + 12 + 130 + 26 = 310 um leaves a 26 um
        strip east of tiles 1 and 3, wider than the 12 um channel limit.
@@ -175,8 +176,10 @@ reviewed in the same way. The table below lists what that review found.
        47,458 to 90,050.
      - high
      - The head buffers and the packer's first stage move to the north and
-       south channels between x = 99 and 213 um (open).
-     - top global route trial of R05 (open)
+       south channels between x = 99 and 213 um. Tried by anchors in R08:
+       the overflow rose to 117,925 and moved into those channels, so the fix
+       is open.
+     - top global route trials of R05 and R08 (open)
    * - P3
      - Wherever the packer's second stage stands, one pair's 192 bits cross
        one way and 256 row bits the other, at least 448 nets over about

@@ -29,9 +29,17 @@ R06     ``dmu``       detailed placement   -23.0     -45.5     -          -     
 R06     ``dmu``       clock tree           -28.2     -         +9.7       -         -       82,473 (85%)
 R06     ``dmu``       global route         -309.9    -21,194   -78.4      95,939    -       -
 R06     ``dmu``       final, two passes    -246.6    -19,464   -63.2      95,939    63,922  82,473 (85%)
+R07     ``dmu_tile``  global route         +84.3     0         +7.2       0         -       9,901 (53%)
+R07     ``dmu_tile``  final, sign-off      +59.9     0         +0.2       0         0       9,901 (53%)
+R07     ``dmu``       detailed placement   -18.1     -42.1     -          -         -       -
+R07     ``dmu``       clock tree           +7.7      0         +10.0      -         -       82,458 (85%)
+R07     ``dmu``       global route         -309.7    -25,191   -77.7      96,290    -       -
+R07     ``dmu``       final, sign-off      -251.9    -21,623   -61.6      96,290    65,366  82,458 (85%)
 R08     ``dmu``       global route, A      -327.2    -22,097   -68.0      117,925   -       -
 R08     ``dmu``       global route, B1     -311.5    -30,858   -61.9      160,725   -       -
 R08     ``dmu``       global route, B2     -421.1    -37,573   -77.5      145,196   -       -
+R09     ``dmu_tile``  global route         +81.5     0         +7.1       0         -       9,905 (53%)
+R09     ``dmu_tile``  final, sign-off      +70.6     0         +3.1       0         0       9,905 (53%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -50,7 +58,9 @@ The records are:
 - R04, top placement and global route trials (``r04_top_place_route_trial.rst``)
 - R05, tile pin plan and routed tile (``r05_tile_pin_plan.rst``)
 - R06, top first pass to GDS (``r06_top_first_pass.rst``)
+- R07, ``make signoff`` from a clean checkout (``r07_clean_signoff.rst``)
 - R08, top head and packer placement trials (``r08_top_anchor_trial.rst``)
+- R09, tile with a tie cell per spare copy (``r09_tile_spare_ties.rst``)
 
 RTL freeze
 ==========

@@ -7,6 +7,8 @@ R08 Top head and packer placement trials
          on four threads, B1 and B2 on three, beside the full run of R07
 :Start: the tile's views of R05, RTL at commit ``0f5356c``, the flow of
         commit ``641fefb`` with the anchors of ``flow/dmu/anchors.tcl``
+        (commit ``5c670ff``); a trial runs again with ``anchor_set`` and
+        ``place_density`` set in ``flow/dmu/settings.tcl``
 
 1 Question
 ==========

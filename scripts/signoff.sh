@@ -90,7 +90,9 @@ after top-layout top-signoff signoff_step "$STEPS/top-signoff.run" signoff/dmu.t
     after top-layout top-scan make scan-shift LEVEL=dmu SCAN_DB=build/dmu/6_final.odb
 ) &
 wait
-after top-signoff ir-sum make ir-sum
+# The IR sum reads both runs' reports whatever their verdicts, and fails by
+# itself where a report or its drop figures are missing
+step ir-sum make ir-sum
 
 # ---- Verdict ---------------------------------------------------------------
 passed=0

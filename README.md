@@ -11,7 +11,7 @@ crossbars, packer, output FIFO, load path and AXI4-Lite registers.
 
 ![Routed top level: four tiles, the centre cross and the FIFO column on the east edge](doc/images/dmu_routed.png)
 
-The picture shows the routed top of runs record R06, M2 to M7 only, drawn by
+The picture shows the routed top of runs record R07, tiles included, drawn by
 `make layout-picture` (`scripts/layout_picture.py`). The top's own wiring
 crowds the centre cross and spills over tiles 1 and 3, where the router left
 violations.
@@ -23,8 +23,8 @@ integration notes in `doc/integration.rst`, and the run records in `runs/`.
 ## Status
 
 Platypus-DMU is **not signed off**. The partition `dmu_tile` gives SIGNOFF
-PASS (28 checks); the top `dmu` does not, and every open item of the top
-stands in `signoff/pending` with its figure.
+PASS (28 checks, runs record R09); the top `dmu` does not, and every open item
+of the top stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -44,37 +44,49 @@ Closed at this revision:
   catches them at the tile. Two tile mutants survive in registers that no
   output reads while they differ. The tile bench counts for the tile's mutant
   check as an extra bench, which the sign-off command does not count at a
-  release.
+  release (83.3% by the design's own bench).
 - The Murphi models of the message protocol and of the lane pipeline, each
   with broken variants that fail.
-- The tile from synthesis to GDS (runs record R05), signed off: no routing,
-  DRC or LVS violations, +54.0 ps setup at the slow corner and +0.3 ps hold at
-  the fast corner with extracted parasitics, IR drop of 0.20% (VDD) and 0.39%
-  (VSS), gate simulation of both netlists from random and all-ones start
-  states, equivalence with synthesis and RTL.
-- The four-state reset simulation, the scan shift simulation through every
-  chain at both levels, the unit bench of the lane queues, the floorplan
-  check, and the flat timing, design-target and IR-sum scripts with their
-  fault runs.
+- `make signoff` from a clean checkout (runs record R07, 3 h 35 min): both
+  levels synthesized, placed, scanned, clocked, routed and streamed to GDS
+  with their hand-off views, both sign-off runs in full, and the project's
+  scripts on the final databases. Its three faults of the project's own (a
+  spare cluster's tie driving 250 inputs, fillers counted as utilization, a
+  renamed synchronizer stage behind a buffer) and the IR sum's ordering are
+  fixed since.
+- The tile from synthesis to GDS with a tie cell per spare copy (runs record
+  R09), signed off: no routing, DRC or LVS violations, +70.6 ps setup at the
+  slow corner and +3.1 ps hold at the fast corner with extracted parasitics,
+  IR drop of 0.28% (VDD) and 0.38% (VSS), spares 3.19% of cell area, gate
+  simulation of both netlists from random and all-ones start states,
+  equivalence with synthesis and RTL.
+- The four-state reset simulation on the RTL and on both levels' final
+  netlists, the scan shift simulation through every chain at both levels, the
+  unit bench of the lane queues, the floorplan check, and the flat timing,
+  design-target and IR-sum scripts with their fault runs.
 
 Open at this revision:
 
-- The top is routed to GDS but not clean (runs record R06). Its global route
-  overflows at the mouths of the centre arms, since the head buffers and the
-  packer stay in the centre cross while the tile's heads now leave at the
-  north and south edges (runs record R05, review items P2 and P3), and the
-  router left 63,922 violations after two passes.
-- The tile's spare cells come to 2.77% of cell area at its final database,
-  against 3%, since they were sized before the tree and repair added area.
+- The top is routed to GDS but not clean (runs records R06 and R07). Its
+  global route overflows by about 96,000, at the centre arms and over the
+  tiles, and the router leaves about 65,000 violations after two passes.
+  Holding the head buffers, the packer's pair stages and the row registers in
+  the north and south channels raised the overflow (runs record R08): the
+  channels' horizontal capacity sets it (review items R4, P2, P3). Flat timing,
+  the flat clock skew (119.6 ps against 100 ps), the top's IR drop and its
+  LVS shorts wait on that.
+- The top on the tile views of R09 has not been run; R07's top used the views
+  of R07's tile, which differ only in the spare ties inside the tile.
 - Respin B1 and its bench.
 
-The figures below come from commit `9c80973` (layouts of R05 and R06) and
-from the full sign-off runs of both levels at that commit.
+The tile's figures below come from R09 (commit `9e32925`), the top's and
+the flat figures from R07 (`make signoff` at commit `641fefb`). The documents
+and scripts of this revision are at a later commit.
 
 ## Targets and results
 
 The table compares the requirements' targets with the measured results. "Bench"
-is the sign-off command's bench check on the workload run; R01 to R06 are the
+is the sign-off command's bench check on the workload run; R01 to R09 are the
 records in `runs/`. Timing is at the slow corner with 5% derates and 30 ps of
 setup uncertainty, and hold at the fast corner.
 
@@ -82,20 +94,20 @@ setup uncertainty, and hold at the fast corner.
 |---|---|---|---|
 | Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload |
 | Hit latency | at most 12 cycles | 12 | bench, workload |
-| Core clock | 943 ps | tile +54.0 ps; top -246.6 ps, flat -469.3 ps | R05, R06, sign-off, flat-timing |
-| Hold | 8 ps uncertainty | tile +0.3 ps; top -63.2 ps, flat -63.2 ps | R05, R06, sign-off, flat-timing |
-| Port budgets | 380, 425, 520, 940 ps | tile passes; top output setup -126.2 ps | sign-off |
-| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 430.3 to 581.9 ps, skew 151.6 ps; ctl_clk 428.2 to 442.2 ps, skew 14.0 ps | R06, flat-timing |
-| Modes | func, shift at 100 MHz | tile passes both; top shift setup met, hold -63.2 ps | sign-off |
-| Tile | square, 53%, M1 to M6 | 138.24 um die, 53% after the tree, 52.5% of core in cells at the end | R05 |
-| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die, channels 11.84 to 11.92 um | R04 |
-| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | R04 |
-| SLVT share | at most 32% of cells | tile 10.0%, top 6.3% | design-targets |
-| Static IR drop | at most 2% per rail, both levels | tile 0.20% VDD, 0.39% VSS; top 19.8% VDD, 1.6% VSS; sum 19.97% and 2.01% | sign-off, ir-sum |
-| Spare cells | 3% of cell area, within 30 um of every flop | tile 2.77%, 27.7 um; top 3.42%, 28.0 um | design-targets |
+| Core clock | 943 ps | tile +70.6 ps; top -251.9 ps, flat -481.7 ps | R09, R07, sign-off, flat-timing |
+| Hold | 8 ps uncertainty | tile +3.1 ps; top -61.6 ps, flat -61.6 ps | R09, R07, sign-off, flat-timing |
+| Port budgets | 380, 425, 520, 940 ps | tile passes; top output setup -159.3 ps | sign-off |
+| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 401.0 to 520.6 ps, skew 119.6 ps; ctl_clk 422.9 to 441.7 ps, skew 18.8 ps | R07, flat-timing |
+| Modes | func, shift at 100 MHz | tile passes both; top shift setup met, hold -61.6 ps | sign-off |
+| Tile | square, 53%, M1 to M6 | 138.24 um die, 53% after the tree, 52.7% of core in cells and macros at the end | R09 |
+| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die, channels 11.86 to 11.90 um | R07, floorplan check |
+| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | R07 |
+| SLVT share | at most 32% of cells | tile 9.9%, top 6.3% | design-targets |
+| Static IR drop | at most 2% per rail, both levels | tile 0.28% VDD, 0.38% VSS (R09); top 21.76% VDD, 1.62% VSS; sum 21.97% and 2.003% (R07) | sign-off, ir-sum |
+| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.19%, 27.5 um (R09); top 3.18%, 27.8 um (R07) | design-targets |
 | Tile cells | about 21,000 | 23,121 logic cells at synthesis | R01 |
 | Top cells | about 16,000 | 21,027 logic cells at synthesis | R05 |
-| Top routing | no overflow, no violations | 95,939 overflow, 63,922 router violations, 19 DRC rule items and 207 LVS shorts | R06, sign-off |
+| Top routing | no overflow, no violations | 96,290 overflow, 65,366 router violations, 19 DRC rule items and 235 LVS shorts | R07, sign-off |
 
 ## Building and testing
 
@@ -113,6 +125,7 @@ ends with a line of passed and failed steps.
 | `make cts route final LEVEL=dmu_tile` | clock tree, routing, fill, final database, netlist and GDS |
 | `make views LEVEL=dmu_tile` | LEF, Liberty per corner, netlist and SDC for the level above |
 | `make route-trial` | global route of the placed top with overflow by channel |
+| `make channel-report` | overflow by channel and pictures from the top's own global route |
 | `make abstract` | the tile's LEF and Liberty per corner for the top, from its latest database |
 | `make check-floorplan LEVEL=x` | floorplan and scan targets of a placed database |
 | `make scan-shift LEVEL=x` | flush every scan chain of a level's netlist, through the tiles at the top |
