@@ -91,8 +91,20 @@ narrow channel and lengthened their wires.
 In every trial about 22,000 to 26,000 units of overflow stand over the tiles,
 where only M7 runs and only north to south. These are wires that the router
 took across the tiles because the channels around them were full, and they do
-not move with the head and packer placement. The channels' horizontal
-capacity (section 9.4 of the Platypus-DMU specification, 497 usable tracks a
+not move with the head and packer placement. The global route of R07, with
+the placement of R06, was read net by net with
+``scripts/guides_over_tiles.tcl``: 633 of its 29,694 routed nets have
+east-west guides over a tile (6,255 guides), and most serve the row::
+
+    guides_over_tiles: u_packer                           141 nets   1572 guides
+    guides_over_tiles: unnamed                            152 nets   1785 guides
+    guides_over_tiles: tile_pin                           106 nets   1188 guides
+    guides_over_tiles: u_row_fifo                          89 nets    868 guides
+    guides_over_tiles: return_                             92 nets    296 guides
+    guides_over_tiles: row_data                            43 nets    491 guides
+
+(the unnamed nets join only gates, and the tile-pin nets only a tile and
+gates). The channels' horizontal capacity (section 9.4 of the Platypus-DMU specification, 497 usable tracks a
 channel) is what sets the overflow, as review items R4 and P3 foresaw.
 
 4 What followed
