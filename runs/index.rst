@@ -38,6 +38,7 @@ R07     ``dmu``       final, sign-off      -251.9    -21,623   -61.6      96,290
 R08     ``dmu``       global route, A      -327.2    -22,097   -68.0      117,925   -       -
 R08     ``dmu``       global route, B1     -311.5    -30,858   -61.9      160,725   -       -
 R08     ``dmu``       global route, B2     -421.1    -37,573   -77.5      145,196   -       -
+R08     ``dmu``       global route, C      -216.5    -8,648    -63.9      99,348    -       -
 R09     ``dmu_tile``  global route         +81.5     0         +7.1       0         -       9,905 (53%)
 R09     ``dmu_tile``  final, sign-off      +70.6     0         +3.1       0         0       9,905 (53%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============

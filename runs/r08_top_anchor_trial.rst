@@ -107,7 +107,32 @@ east-west guides over a tile (6,255 guides), and most serve the row::
 gates). The channels' horizontal capacity (section 9.4 of the Platypus-DMU specification, 497 usable tracks a
 channel) is what sets the overflow, as review items R4 and P3 foresaw.
 
-4 What followed
+4 Trial C, a higher density
+===========================
+
+Since the lower density of B2 lengthened the wires, trial C placed the top
+without anchors at a density of 0.75 (flow of commit ``23dc212`` with that
+setting, the tile's views of R09, three threads), against R07 at 0.62:
+
+==================  ===================  ===================
+Figure              R07 (0.62)           C (0.75)
+==================  ===================  ===================
+4_place WNS         -18.1 ps             -54.2 ps
+5_cts setup / hold  +7.7 / +10.0 ps      +10.9 / +10.0 ps
+6_1_grt setup       -309.7 ps            -216.5 ps
+6_1_grt hold        -77.7 ps             -63.9 ps
+overflow            96,290               99,348
+centre arm, E-W     3,810 / 0            3,617 / 0
+centre arm, N-S     0 / 1,623            0 / 914
+east                0 / 673              0 / 777
+over the tiles      12,703 / 11,137      11,907 / 11,258
+==================  ===================  ===================
+
+The denser placement shortened the worst paths at global route by 93 ps and
+eased the centre arm's north-south part, but the total overflow stayed
+within 3% of R07's, again set by the wires over the tiles.
+
+5 What followed
 ===============
 
 The top keeps the placement of R06 (``anchor_set none``, density 0.62), and
