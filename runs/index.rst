@@ -41,6 +41,8 @@ R08     ``dmu``       global route, B2     -421.1    -37,573   -77.5      145,19
 R08     ``dmu``       global route, C      -216.5    -8,648    -63.9      99,348    -       -
 R09     ``dmu_tile``  global route         +81.5     0         +7.1       0         -       9,905 (53%)
 R09     ``dmu_tile``  final, sign-off      +70.6     0         +3.1       0         0       9,905 (53%)
+R10     ``dmu``       global route         -245.3    -         -40.6      95,949    -       -
+R10     ``dmu``       final, sign-off      -226.3    -18,324   -41.7      95,949    60,523  -
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -62,6 +64,7 @@ The records are:
 - R07, ``make signoff`` from a clean checkout (``r07_clean_signoff.rst``)
 - R08, top head and packer placement trials (``r08_top_anchor_trial.rst``)
 - R09, tile with a tie cell per spare copy (``r09_tile_spare_ties.rst``)
+- R10, ``make signoff`` with the tile of R09 (``r10_top_on_r09.rst``)
 
 RTL freeze
 ==========

@@ -75,8 +75,11 @@ Open at this revision:
   channels' horizontal capacity sets it (review items R4, P2, P3). Flat timing,
   the flat clock skew (119.6 ps against 100 ps), the top's IR drop and its
   LVS shorts wait on that.
-- The top on the tile views of R09 has not been run; R07's top used the views
-  of R07's tile, which differ only in the spare ties inside the tile.
+- `make signoff` with the tile of R09 (runs record R10, working build): the
+  tile passes again and the top's levels check passes on it; the top also
+  failed port skew there (82.6 ps against 47.2 ps at one table-write
+  register), now in the pending list. Its other figures moved little from
+  R07's, which the table below keeps.
 - Respin B1 and its bench.
 
 The tile's figures below come from R09 (commit `9e32925`), the top's and
