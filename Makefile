@@ -39,17 +39,19 @@ PDN_IN        := $(OPENROAD_TCL) $(BUILD)/2_floorplan.odb flow/common/pdn.tcl fl
 # The top's routability-driven placement, when set, reads its route settings
 GPL_ROUTE_dmu := $(if $(shell grep -s "^set place_routability *1" flow/dmu/settings.tcl),flow/dmu/settings_route.tcl)
 GPL_IN        := $(OPENROAD_TCL) $(SDC) $(BUILD)/3_pdn.odb flow/common/place_global.tcl \
-                 $(wildcard flow/$(LEVEL)/anchors.tcl) $(GPL_ROUTE_$(LEVEL))
+                 $(wildcard flow/$(LEVEL)/anchors.tcl flow/$(LEVEL)/density.tcl) $(GPL_ROUTE_$(LEVEL))
 SCAN_IN       := $(OPENROAD_TCL) $(SDC) $(BUILD)/4_1_gpl.odb flow/common/place_scan.tcl \
                  flow/common/scan.tcl flow/common/spares.tcl
-PLACE_IN      := $(OPENROAD_TCL) $(SDC) $(BUILD)/4_2_scan.odb flow/common/place.tcl
+PLACE_IN      := $(OPENROAD_TCL) $(SDC) $(BUILD)/4_2_scan.odb flow/common/place.tcl \
+                 $(wildcard flow/$(LEVEL)/port_buffers.tcl)
 CTS_TCL       := $(OPENROAD_TCL) flow/$(LEVEL)/settings_cts.tcl
 ROUTE_TCL     := $(OPENROAD_TCL) flow/$(LEVEL)/settings_route.tcl
 CTS_SCRIPT    := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/common/cts.tcl)
 CTS_IN        := $(CTS_TCL) $(SDC) $(BUILD)/4_place.odb $(CTS_SCRIPT)
 GRT_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/5_cts.odb flow/common/route.tcl
 ROUTE_IN      := $(ROUTE_TCL) $(BUILD)/6_1_grt.odb flow/common/route.tcl
-ECO_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/6_route.odb flow/common/eco.tcl
+ECO_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/6_route.odb flow/common/eco.tcl \
+                 flow/common/eco_run.sh
 FINAL_IN      := $(ROUTE_TCL) $(BUILD)/6_2_eco.odb flow/common/final.tcl
 
 # ----------------------------------------------------------------------------
@@ -148,9 +150,7 @@ $(BUILD)/6_2_eco.key: $(BUILD)/6_route.odb FORCE
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.key
 	ECO_STEP=extract $(OPENROAD) -log $(LOGS)/6_2_extract.log flow/common/eco.tcl > /dev/null \
 	    || (tail -20 $(LOGS)/6_2_extract.log; exit 1)
-	ECO_STEP=repair $(OPENROAD) -log $(LOGS)/6_2_eco.log flow/common/eco.tcl > /dev/null \
-	    || grep -q "^6_2_eco: database written" $(LOGS)/6_2_eco.log \
-	    || (tail -20 $(LOGS)/6_2_eco.log; exit 1)
+	flow/common/eco_run.sh "$(OPENROAD)" $(BUILD)
 	@grep "6_2_eco: " $(LOGS)/6_2_eco.log
 
 $(BUILD)/6_final.key: $(BUILD)/6_2_eco.odb FORCE

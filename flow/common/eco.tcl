@@ -50,9 +50,13 @@ if {$eco_step eq "repair"} {
     lassign [worst_slacks] setup_before hold_before
     puts [format "6_2_eco: before repair, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
               $setup_before $hold_before]
+    set slew_before [sta::max_slew_violation_count]
+    set cap_before  [sta::max_capacitance_violation_count]
+    puts "6_2_eco: before repair, $slew_before slew and $cap_before capacitance violations"
 
     set block [ord::get_db_block]
-    if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps} {
+    if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps
+        && $slew_before == 0 && $cap_before == 0} {
         puts "6_2_eco: nothing to repair"
         write_stage_db 6_2_eco
         puts "6_2_eco: database written"
@@ -77,6 +81,10 @@ if {$eco_step eq "repair"} {
         return $signatures
     }
     set before [net_signatures]
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    }
 
     remove_fillers
     dict for {layer adjustment} $routing_adjustments {
@@ -86,6 +94,13 @@ if {$eco_step eq "repair"} {
         -signal $min_routing_layer-$max_routing_layer \
         -clock  $min_clock_routing_layer-$max_routing_layer
     global_route -start_incremental
+
+    # Slew and load first, since the timing repairs read the new drivers.
+    # They are repaired to a tenth inside the library's limits, as the new
+    # buffers' wires are only estimated.
+    if {$slew_before > 0 || $cap_before > 0} {
+        repair_design -slew_margin 10 -cap_margin 10 -verbose
+    }
     if {$setup_before < $eco_setup_margin_ps} {
         set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup \
@@ -100,22 +115,107 @@ if {$eco_step eq "repair"} {
             -hold_margin         $eco_hold_margin_ps \
             -verbose
     }
+
+    # Only new and resized cells move, so that the finished wires of the
+    # rest stay valid
+    set locked {}
+    set locked_names [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            dict set locked_names $name 1
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     # Every net whose pins changed, moved or were resized is routed again
     set after [net_signatures]
-    set rerouted 0
+    set changed_nets {}
     dict for {name pins} $after {
         if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr rerouted
+            lappend changed_nets [$block findNet $name]
         }
     }
-    puts "6_2_eco: $rerouted nets to route again"
+
+    # So are the nets of the cells within a micron of a new or moved cell,
+    # in its row and the rows either side. A pin's
+    # access points change with its neighbours, and the router stops the
+    # session (DRT-1231) on a pin that has none left, even on a net that
+    # repair did not touch.
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $locked_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend moved $inst
+        }
+    }
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] $inst
+    }
+    set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+    set neighbour_nets 0
+    foreach inst $moved {
+        set box [$inst getBBox]
+        set x_min [expr {[$box xMin] - $reach}]
+        set x_max [expr {[$box xMax] + $reach}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+            if {![dict exists $rows $y]} {
+                continue
+            }
+            foreach other [dict get $rows $y] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        lappend changed_nets $net
+                        incr neighbour_nets
+                    }
+                }
+            }
+        }
+    }
+
+    # Pins that stopped an earlier attempt without an access point
+    set access_pins $build_dir/6_2_eco.access_pins
+    if {[file exists $access_pins]} {
+        set channel [open $access_pins]
+        foreach pin [split [string trim [read $channel]] "\n"] {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+            }
+            if {$inst eq "NULL"} {
+                error "6_2_eco: no cell for pin $pin"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend changed_nets $net
+                }
+            }
+        }
+        close $channel
+    }
+
+    set changed_nets [lsort -unique $changed_nets]
+    foreach net $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "6_2_eco: [llength $moved] cells placed, [llength $changed_nets] nets to route again"
 
     # The detailed router judges the changed nets. On the routed tile of R16
     # the incremental global route stopped on congestion (GRT-0116) with

@@ -13,6 +13,11 @@ set_flow_dont_use
 # Shift paths get hold repair only while the scan enable is free
 unset_case_analysis [get_ports scan_en]
 
+# Buffers that the level places at its partitions' pins
+if {[file exists flow/$level/port_buffers.tcl]} {
+    source flow/$level/port_buffers.tcl
+}
+
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -verbose

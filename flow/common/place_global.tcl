@@ -26,6 +26,12 @@ if {[file exists flow/$level/anchors.tcl]} {
     source flow/$level/anchors.tcl
 }
 
+# Density limits, where the level sets them, hold for this placement only
+set density_blockages {}
+if {[file exists flow/$level/density.tcl]} {
+    source flow/$level/density.tcl
+}
+
 # Routability-driven placement, where the level asks for it, inflates the
 # cells under the placer's own overflow. Its global route takes the level's
 # routing layers and adjustments.
@@ -45,6 +51,9 @@ global_placement -timing_driven -density $place_density {*}$placement_args
 
 foreach inst $anchored_insts {
     $inst setPlacementStatus PLACED
+}
+foreach blockage $density_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 estimate_parasitics -placement
