@@ -593,8 +593,10 @@ against 3 in A0.
 STATUS bit 8 (FIFO_HIGH) becomes a sticky flag in the core domain. The
 FIFO level that sets it is the FIFO_LEVEL register of section 8.2, and a read
 accepted at the ``ctl_clk`` edge that coincides with ``clk`` edge m returns
-the flag as it stood after ``clk`` edge m-1, like the other core values. The
-flag follows the rules below.
+the flag as it stood after ``clk`` edge m-1, like the other core values. A
+read accepted at the edge that accepts a clearing write returns the flag as it
+would stand after edge m-1 without the clear, as section 10 gives for a read
+and a write of one register in one cycle. The flag follows the rules below.
 
 .. list-table::
    :header-rows: 1

@@ -893,7 +893,7 @@ net, and the scan chain still reads the not-empty flops.
      - ~not_empty[j]
      - ``b1_kept_j``
 
-Change 2 takes 21 gates and two flops. Each is the free spare of its kind
+Change 2 takes 21 gates and three flops. Each is the free spare of its kind
 nearest to the logic it joins, so they come from the clusters beside the FIFO
 level register and the read data register (clusters 0 and 1 of the top) and
 from those nearest the control register file's write registers. In the table
@@ -987,20 +987,22 @@ synchronized control reset and ``read_accept`` is the A0 net that carries
      - 1
      - ``b1_read_not_15``, ~read_word[0]
      - read_word is STATUS
-   * - ``b1_read_not_go``
-     - NAND2
+   * - ``b1_high``
+     - INV
      - 1
-     - ``b1_read_status``, ``read_accept``
-     - a STATUS read is not accepted
+     - ~fifo_high
+     - the flag
    * - ``b1_read_flag``
-     - NOR2
+     - OA21
      - 1
-     - ``b1_read_not_go``, ~fifo_high
-     - the flag, while a STATUS read is accepted
+     - A1 ``b1_high``, A2 fifo_high_before, B ``b1_read_status``
+     - the flag of either of the last two ``clk`` cycles, while read_word
+       is STATUS
    * - ``b1_read_data``
      - AO21
      - 1
-     - A1 and A2 ``b1_read_flag``, B the A0 data of ``s_axil_rdata_reg[8]``
+     - A1 ``b1_read_flag``, A2 ``read_accept``, B the A0 data of
+       ``s_axil_rdata_reg[8]``
      - the new data of ``s_axil_rdata_reg[8]``
    * - ~high_clear_seen
      - SDFH
@@ -1012,11 +1014,16 @@ synchronized control reset and ``read_accept`` is the A0 net that carries
      - 1
      - D ``b1_high_next``
      - the sticky flag
+   * - fifo_high_before
+     - SDFH
+     - 1
+     - D ~fifo_high
+     - the flag, one ``clk`` cycle later
 
 Change 2 cuts only the tie nets of its spare cells and the input of
 ``s_axil_rdata_reg[8]``, which leaves its A0 net for ``b1_read_data``. Every
-other connection is a new load on an existing net. Both flops keep their
-clock, scan enable and place in their scan chain.
+other connection is a new load on an existing net. The three flops keep
+their clock, scan enable and place in their scan chain.
 
 The gate count of each change is read from its level's B1 netlist by ``make
 eco-gates``, which fails at 30 cells or more and on a spare gate that drives
@@ -1064,18 +1071,27 @@ the clear, ``high_clear``, from its registered write (``write_ready``, the
 word address 0x01, data bit 8 and strobe bit 1). The decode uses no port
 input, because the AXI4-Lite valids arrive 940 ps into the ``ctl_clk``
 cycle and the clear is sampled by a ``clk`` flop at the edge in the middle of
-that cycle. The status block holds two ``clk`` flops. ``high_clear_seen``
-takes ``high_clear`` at every edge and has no reset. ``fifo_high`` takes the
-value below at every edge::
+that cycle. The status block holds three ``clk`` flops, none with a reset.
+``high_clear_seen`` takes ``high_clear`` and ``fifo_high_before`` takes
+``fifo_high`` at every edge. ``fifo_high`` takes the value below at every
+edge::
 
     ctl_reset_n & ((fifo_level >= 56) | (fifo_high & ~(high_clear & ~high_clear_seen)))
 
-The flag is read as STATUS bit 8 through the ``s_axil_rdata[8]`` register,
+A read returns ``fifo_high | fifo_high_before``, the flag of either of the
+last two ``clk`` cycles. A clear acts at the ``clk`` edge before the
+``ctl_clk`` edge that accepts its write, so a read accepted at that edge
+returns the flag from before the clear, as a read and a write of one register
+in one cycle must (Platypus-DMU interface, section 10). Apart from a clear,
+the flag falls only in a control reset, during which no read is accepted. Every
+other read therefore returns the flag as it stood after the last ``clk`` edge.
+
+The value is read as STATUS bit 8 through the ``s_axil_rdata[8]`` register,
 which A0 already has for BASE bit 8. A0 loads that register with 0 on an
-accepted read of STATUS, so the spare logic ORs the flag into its input
-while such a read is accepted. Both flops are on the ``clk`` tree. The clear
-and the control reset reach them from ``ctl_clk`` registers within one
-``clk`` period, as the other core values reach the read path in the other
+accepted read of STATUS, so the spare logic ORs the value into its input
+while such a read is accepted. The three flops are on the ``clk`` tree. The
+clear and the control reset reach them from ``ctl_clk`` registers within one
+``clk`` period, as the core values reach the read path in the other
 direction.
 
 The B1 testbenches are the A0 benches with the patches applied. The

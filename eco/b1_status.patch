@@ -21,7 +21,7 @@
    output logic [31:0]      row_count,
 -  output logic [31:0]      miss_count
 +  output logic [31:0]      miss_count,
-+  output logic             fifo_high
++  output logic             fifo_high_read
  );
  
 +  localparam logic [6:0] FIFO_HIGH_LEVEL = 7'd56;
@@ -29,7 +29,7 @@
    logic             row_seen;
    logic [LANES-1:0] miss_seen;
    logic [2:0]       miss_sum;
-@@ -50,4 +55,27 @@
+@@ -50,4 +55,41 @@
      end
    end
  
@@ -38,6 +38,7 @@
 +  // the first only, so that a level event in the second is kept. Spare flops
 +  // have no reset pin, so the synchronised control reset clears the flag
 +  // through its input and the delayed clear has no reset.
++  logic fifo_high;
 +  logic high_clear_seen;
 +
 +  always_ff @(posedge clk) begin
@@ -56,6 +57,19 @@
 +    end
 +  end
 +
++  // ---- Flag as read ---------------------------------------------------------
++  // A read takes the flag of the last two clk cycles, so that a read accepted
++  // at the edge that accepts a clear returns the flag from before the clear.
++  // Apart from a clear, the flag falls only in a control reset, which refuses
++  // reads, so every other read returns the flag of the last cycle.
++  logic fifo_high_before;
++
++  always_ff @(posedge clk) begin
++    fifo_high_before <= fifo_high;
++  end
++
++  assign fifo_high_read = fifo_high | fifo_high_before;
++
  endmodule
 --- a/rtl/dmu_control.sv
 +++ b/rtl/dmu_control.sv
@@ -63,7 +77,7 @@
    input  logic [6:0]                   fifo_level,
    input  logic [31:0]                  row_count,
    input  logic [31:0]                  miss_count,
-+  input  logic                         fifo_high,
++  input  logic                         fifo_high_read,
  
    // Registers
    output logic                         control_enable,
@@ -78,7 +92,7 @@
      case (read_word)
        WORD_CONTROL:    read_value[0]    = control_enable;
 -      WORD_STATUS:     read_value[2:0]  = {busy, load_active, query_open};
-+      WORD_STATUS:     read_value[8:0]  = {fifo_high, 5'b0, busy, load_active, query_open};
++      WORD_STATUS:     read_value[8:0]  = {fifo_high_read, 5'b0, busy, load_active, query_open};
        WORD_FIFO_LEVEL: read_value[6:0]  = fifo_level;
        WORD_BASE0:      read_value[11:0] = base[0];
        WORD_BASE1:      read_value[11:0] = base[1];
@@ -99,7 +113,7 @@
    logic [31:0]                      miss_count;
    logic                             control_enable;
    logic [LANES*INDEX_WIDTH-1:0]     control_base;
-+  logic                             fifo_high;
++  logic                             fifo_high_read;
 +  logic                             high_clear;
  
    // ---- Resets -------------------------------------------------------------
@@ -119,7 +133,7 @@
      .row_count      (row_count),
 -    .miss_count     (miss_count)
 +    .miss_count     (miss_count),
-+    .fifo_high      (fifo_high)
++    .fifo_high_read (fifo_high_read)
    );
  
    dmu_control u_control (
@@ -127,7 +141,7 @@
      .fifo_level     (fifo_level),
      .row_count      (row_count),
      .miss_count     (miss_count),
-+    .fifo_high      (fifo_high),
++    .fifo_high_read (fifo_high_read),
      .control_enable (control_enable),
 -    .control_base   (control_base)
 +    .control_base   (control_base),

@@ -167,6 +167,7 @@ b1-bench-fault: $(addprefix $(B1_FAULT_BUILD)/,a0/bench tile_a0/bench tile_unbou
 	$(call b1_must_fail,status,both_cycles,+test=registers +b1_fault=both_cycles,second clk cycle of a clear: STATUS bit 8 reads 0)
 	$(call b1_must_fail,status,late_set,+test=registers +b1_fault=late_set,1 clk cycles before a clear: STATUS bit 8 reads 1)
 	$(call b1_must_fail,status,no_strobe,+test=registers +b1_fault=no_strobe,without the strobe of byte 1: STATUS bit 8 reads 0)
+	$(call b1_must_fail,status,no_before,+test=registers +b1_fault=no_before,read accepted with a clear: STATUS bit 8 reads 0)
 	$(call b1_must_fail,status,core_reset,+test=core_reset +b1_fault=core_reset,first access after a core reset: STATUS bit 8 reads 0)
 	$(call b1_must_fail,status,ctl_reset,+test=ctl_reset +b1_fault=core_reset,first access after a control reset: STATUS bit 8 reads 1)
 

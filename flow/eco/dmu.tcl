@@ -90,13 +90,18 @@ spare_gate INVx1  b1_high_next [list A b1_high_low]
 # ----------------------------------------------------------------------------
 
 # A read of STATUS loads the flag into s_axil_rdata bit 8, which A0 leaves
-# low for that word: D' = D | (accept & read_word == STATUS & flag)
+# low for that word. The flag of the previous clk cycle is ORed in, so that a
+# read accepted with a clear returns the flag from before the clear:
+# D' = D | (accept & read_word == STATUS & (flag | flag_before))
+set before_inst [spare_flop $high_net [list $high_net $data_net]]
+set before_net  [[[$before_inst findITerm QN] getNet] getName]
+
 spare_gate NAND2x1 b1_read_not_12 [list A [lindex $read_word_net 1] B [lindex $read_word_net 2]]
 spare_gate NAND2x1 b1_read_not_34 [list A [lindex $read_word_net 3] B [lindex $read_word_net 4]]
 spare_gate NOR2x1  b1_read_word14 [list A b1_read_not_12 B b1_read_not_34]
 spare_gate NAND2x1 b1_read_not_15 [list A b1_read_word14 B [lindex $read_word_net 5]]
 spare_gate NOR2x1  b1_read_status [list A b1_read_not_15 B [lindex $read_word_net 0]]
-spare_gate NAND2x1 b1_read_not_go [list A b1_read_status B $accept_net]
-spare_gate NOR2x1  b1_read_flag   [list A b1_read_not_go B $high_net]
-spare_gate AO21x1  b1_read_data   [list A1 b1_read_flag A2 b1_read_flag B $data_net]
+spare_gate INVx1   b1_high        [list A $high_net]
+spare_gate OA21x2  b1_read_flag   [list A1 b1_high A2 $before_net B b1_read_status]
+spare_gate AO21x1  b1_read_data   [list A1 b1_read_flag A2 $accept_net B $data_net]
 move_pin $data_inst D [$block findNet b1_read_data]
