@@ -57,6 +57,8 @@ R15     ``dmu_tile``  global route         +86.1     0         +6.1       0     
 R15     ``dmu_tile``  detailed route, 7    -         -         -          -         1,042   9,935 (53%)
 R16     ``dmu_tile``  global route         +49.9     0         +6.3       0         -       9,901 (53%)
 R16     ``dmu_tile``  detailed route       -         -         -          -         0       9,901 (53%)
+R16     ``dmu_tile``  final, unrepaired    +6.7      0         -8.9       0         0       9,901 (53%)
+R17     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0         0       9,901 (53%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -85,6 +87,7 @@ The records are:
 - R14, tile with rows cut under the north pin field (``r14_tile_rows_cut.rst``)
 - R15, tile with the north gaps' top rows removed (``r15_tile_gap_rows_removed.rst``)
 - R16, tile with the north pins spread (``r16_tile_north_pins_spread.rst``)
+- R17, tile repaired on its routed database (``r17_tile_routed_repair.rst``)
 
 RTL freeze
 ==========

@@ -1,15 +1,15 @@
 name,figure,value
-dmu_tile,bench_hit_latency_cycles,12
-dmu_tile,bench_rows_per_cycle,0.9982
-dmu_tile,cell_area_um2,4030.68
+dmu_tile,bench_hit_latency_cycles,5
+dmu_tile,bench_rows_per_cycle,1
+dmu_tile,cell_area_um2,4064.09
 dmu_tile,core_area_um2,18812.9
 dmu_tile,die_area_um2,19110.3
 dmu_tile,excepted_endpoints,0
 dmu_tile,exceptions,2
-dmu_tile,hold_slack_ns,0.000348
+dmu_tile,hold_slack_ns,0.004877
 dmu_tile,period_ns,0.943
-dmu_tile,power_mw,31.2335
-dmu_tile,setup_slack_ns,0.054006
+dmu_tile,power_mw,31.4489
+dmu_tile,setup_slack_ns,0.006731
 dmu_tile,synth_cells,26201
-dmu_tile,timed_endpoints,17140
-dmu_tile,wire_length_um,239325
+dmu_tile,timed_endpoints,17168
+dmu_tile,wire_length_um,240087

@@ -4,7 +4,7 @@
 
 TRIAL_STAGE ?= 4_1_gpl
 
-.PHONY: route-trial channel-report check-floorplan check-floorplan-bad layout-picture
+.PHONY: route-trial channel-report check-floorplan check-floorplan-bad layout-picture tile-picture
 
 # Global route of a placed top, with overflow by channel and pictures
 route-trial: build/dmu/$(TRIAL_STAGE).odb
@@ -56,3 +56,7 @@ check-floorplan-bad: $(GOOD_DB)
 # Picture of the routed top for the README
 layout-picture: build/dmu/6_final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=doc/images/dmu_routed.png
+
+# Picture of the routed tile
+tile-picture: build/dmu_tile/6_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=doc/images/dmu_tile_routed.png
