@@ -22,13 +22,12 @@ integration notes in `doc/integration.rst`, and the run records in `runs/`.
 
 ## Status
 
-Platypus-DMU is **not signed off**. The layer plan changed at this revision:
-the tile routes its signals on M1 to M5 and keeps M6 for its supply straps,
-and the top routes east to west over the tiles on M6 and north to south on
-M7. Neither level has given SIGNOFF PASS on the new plan yet. The last
-SIGNOFF PASS of the tile (runs record R09) was under the old plan, with
-signals on M1 to M6. Every open item stands in `signoff/pending` with its
-figure.
+Platypus-DMU is **not signed off** as a whole. The layer plan changed at
+this revision: the tile routes its signals on M1 to M5 and keeps M6 for its
+supply straps, and the top routes east to west over the tiles on M6 and
+north to south on M7. The tile gives SIGNOFF PASS on the new plan, with the
+release bars too (runs record R17). The top has not yet given SIGNOFF PASS.
+Every open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -67,22 +66,22 @@ Closed at this revision:
   both levels (`flow/eco/`), the layout XOR (`scripts/xor_gds.py`) and the
   hand-off target (`make handoff`), each script with its fault runs.
 - The repair stage on the routed database (`make eco`), which reads the
-  extracted parasitics of both corners and routes the changed nets again.
+  extracted parasitics of both corners, repairs slew, load, setup and hold,
+  moves only new and resized cells, and routes the changed nets and their
+  neighbours' nets again. A pin left without an access point (DRT-1231)
+  gets its cell's nets routed again in a further attempt
+  (`flow/common/eco_run.sh`).
+- The tile on five layers (R16, R17). With the north pin groups spread at
+  three tracks a pin it routes clean on M1 to M5 in eight passes. Its repair
+  on the routed database added 15 slew buffers and 26 hold buffers and
+  routed clean again in nine passes, and the tile gives SIGNOFF PASS with
+  setup +6.7 ps, hold +4.9 ps and no electrical miss, recorded in
+  `runs/signoff.csv`. `signoff run --release` passes on it as well. The
+  routed tile is drawn in `doc/images/dmu_tile_routed.png`
+  (`make tile-picture`).
 
 Open at this revision:
 
-- The tile on five layers. Its detailed router left 8 violations in the
-  table-write pin field on the north edge (R11), 5 beside it with the top
-  rows cut back under the pins (R14), and over 1,000 with the top rows
-  removed across the field's whole gap (R15). With the north pin groups
-  spread at three tracks a pin the tile routes clean on M1 to M5 in eight
-  passes (R16). Its sign-off run on the routed database before repair passed
-  the function group, equivalence, placement, grid, routing, LVS, power,
-  clocks and constraints, and failed hold (-8.9 ps at 10 endpoints into the
-  offset table) and slew (43 pins up to 351.7 ps against 320 ps). The
-  routed database's repair, which covers both, stopped on a pin without an
-  access point (DRT-1231) and is open. The spread moves the tile's pins, so the top's runs of R12 and
-  R13 were on the earlier abstract.
 - The top on the new plan. Its global route keeps 1,797 of overflow where
   the east arm meets the centre, where the placer packs the packer's shift
   network (1,668 cells in the arm's first 38 um, runs record R13). Three further trials
@@ -112,16 +111,16 @@ on the new one.
 |---|---|---|---|
 | Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload |
 | Hit latency | at most 12 cycles | 12 | bench, workload |
-| Core clock | 943 ps | tile +6.7 ps routed before repair, sign-off (R16); top routed -69.8 ps after repair, on the tiles' scan outputs (R13) | flow |
-| Hold | 8 ps uncertainty | tile -8.9 ps routed before repair, sign-off (R16); top routed -1.2 ps after repair (R13) | flow |
-| Port budgets | 380, 425, 520, 940 ps | tile passed on the old plan (R09); top not measured on the new plan | sign-off |
+| Core clock | 943 ps | tile +6.7 ps, SIGNOFF PASS (R17); top routed -69.8 ps after repair, on the tiles' scan outputs (R13) | sign-off, flow |
+| Hold | 8 ps uncertainty | tile +4.9 ps, SIGNOFF PASS (R17); top routed -1.2 ps after repair (R13) | sign-off, flow |
+| Port budgets | 380, 425, 520, 940 ps | tile passed (R17); top not measured on the new plan | sign-off |
 | Insertion and skew | 595 ps, 714 ps, skew 100 ps | top's own registers, routed: clk 431.3 to 481.0 ps, spread 49.7 ps (R13); flat not measured on the new plan | flow |
-| Modes | func, shift at 100 MHz | tile passed both on the old plan (R09) | sign-off |
-| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 53% at global route, routed clean on M1 to M5 (R16) | flow |
+| Modes | func, shift at 100 MHz | tile passed both (R17) | sign-off |
+| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 53% at global route, routed clean on M1 to M5 and repaired clean (R16, R17) | flow, sign-off |
 | Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die, channels 11.86 to 11.90 um | R07, floorplan check |
 | Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI |
-| SLVT share | at most 32% of cells | tile 9.8% (R16), top 6.3% (R12, A) | flow |
-| Static IR drop | at most 2% per rail, both levels | old plan: tile 0.28% VDD, 0.38% VSS (R09); top 21.76% VDD (R07), since when the channel-edge rails' vias are mended | sign-off, ir-sum |
+| SLVT share | at most 32% of cells | tile 9.9% (R17), top 6.3% (R12, A) | flow |
+| Static IR drop | at most 2% per rail, both levels | tile passed sign-off (R17), 0.21% VDD and 0.44% VSS before repair (R16); old plan: top 21.76% VDD (R07), since when the channel-edge rails' vias are mended | sign-off, ir-sum |
 | Spare cells | 3% of cell area, within 30 um of every flop | tile 3.62% of cell area at placement (R16); old plan: tile 3.19%, 27.5 um (R09), top 3.18%, 27.8 um (R07) | design-targets |
 | Tile cells | about 21,000 | 24,243 logic cells, 30,180 in all at global route (R16) | flow |
 | Top cells | about 16,000 | 22,127 logic cells, 28,965 in all after the clock tree (R12, A) | flow |
@@ -129,7 +128,8 @@ on the new one.
 | B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 23 cells (21 gates, 2 flops) | eco-gates |
 
 The flow figures come from the runs named, at commits `c4c0977` (R12),
-`7af1987` (R16) and `0401b9b` with the settings that R13 names. The bench,
+`7af1987` (R16), `be67661` (R17) and `0401b9b` with the settings that R13
+names. The bench,
 coverage and mutant figures come from the sign-off command's function group
 at commit `67fdf05`. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7` and `7af1987` (the spread north pins) with an empty HOME: 15 steps
