@@ -578,17 +578,21 @@ review found.
        of 56 or more set it again. Interface section 10 has a read and a
        write of one register in one cycle return the value before the write.
      - low
-     - None in the B1 RTL yet. Interface section 10 keeps its rule for every
-       register, and the A0 bench holds BASE1, BASE2 and CONTROL to it with
-       reads accepted at the edge of a write. A third spare flop holding the
-       flag of the previous ``clk`` cycle, ORed into the read while the clear
-       and the delayed clear are both high, would return the value before the
-       write and keep every rule of interface section 9.2. Change 2 then takes
-       23 gates and three flops.
+     - Interface section 10 keeps its rule for every register, and section
+       9.2 now states it for bit 8. A third spare flop holds the flag of the
+       previous ``clk`` cycle, and a read returns the flag of either of the
+       last two cycles. The flag falls only at a clear or in a control reset,
+       which refuses reads, so the two differ only for a read accepted at the
+       edge of a clear, which then returns the value before the write. The
+       proposed gating by the clear and the delayed clear would change no read
+       and was left out. The read path's inverter, OA21 and AO21 take the
+       place of its NAND2, NOR2 and AO21, so change 2 takes 21 gates and three
+       flops (specification, sections 12.2 and 12.3).
      - B1 bench run registers, which sets bit 8 with 56 rows, drains the FIFO
        and accepts a STATUS read at the edge that accepts a write of one to
-       bit 8. It fails on the patched RTL, where bit 8 reads 0, and is listed
-       in the open items of sign-off.
+       bit 8. It passes on the patched RTL. ``make b1-bench-fault`` shows it
+       failing on a copy whose read leaves out the flag of the previous
+       cycle.
    * - E9
      - No target runs the patched tile bench, with phase full and the grant
        check, to a pass. ``make b1-bench-fault`` runs it on the A0 RTL only,

@@ -120,7 +120,7 @@ on the new one.
 | Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die, channels 11.86 to 11.90 um | R07, floorplan check |
 | Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI |
 | SLVT share | at most 32% of cells | tile 9.9% (R17), top 6.3% (R12, A) | flow |
-| Static IR drop | at most 2% per rail, both levels | tile passed sign-off (R17), 0.21% VDD and 0.44% VSS before repair (R16); old plan: top 21.76% VDD (R07), since when the channel-edge rails' vias are mended | sign-off, ir-sum |
+| Static IR drop | at most 2% per rail, both levels | tile 0.20% VDD, 0.43% VSS (R17); old plan: top 21.76% VDD (R07), since when the channel-edge rails' vias are mended | sign-off, ir-sum |
 | Spare cells | 3% of cell area, within 30 um of every flop | tile 3.62% of cell area at placement (R16); old plan: tile 3.19%, 27.5 um (R09), top 3.18%, 27.8 um (R07) | design-targets |
 | Tile cells | about 21,000 | 24,243 logic cells, 30,180 in all at global route (R16) | flow |
 | Top cells | about 16,000 | 22,127 logic cells, 28,965 in all after the clock tree (R12, A) | flow |
