@@ -58,6 +58,12 @@ signoff_step() {
     [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
 }
 
+# A B1 level is signed off against its patched RTL's synthesis
+b1_signoff_step() {
+    make eco-b1-synth && signoff_step "$STEPS/$1-b1-signoff.run" "signoff/$1_b1.toml" \
+        --out "$OUT/$1_b1"
+}
+
 tile_layout() {
     make final views LEVEL=dmu_tile THREADS="$TILE_THREADS" && make abstract THREADS="$TILE_THREADS"
 }
@@ -77,6 +83,9 @@ after tile-layout top-layout make final views LEVEL=dmu THREADS="$TOP_THREADS" &
         THREADS="$TILE_THREADS"
     after tile-layout tile-scan make scan-shift LEVEL=dmu_tile SCAN_DB=build/dmu_tile/6_final.odb
     after tile-layout tile-xor make xor-fault xor LEVEL=dmu_tile
+    after tile-xor tile-b1-signoff b1_signoff_step dmu_tile
+    after tile-signoff tile-release signoff_step "$STEPS/tile-release.run" signoff/dmu_tile.toml \
+        --release --out "$OUT/dmu_tile_release"
 ) &
 wait
 
@@ -91,8 +100,16 @@ after top-layout top-signoff signoff_step "$STEPS/top-signoff.run" signoff/dmu.t
     after top-layout reset-x make reset-x NETLIST="build/dmu/6_final.v build/dmu_tile/6_final.v"
     after top-layout top-scan make scan-shift LEVEL=dmu SCAN_DB=build/dmu/6_final.odb
     after top-layout top-xor make xor-fault xor LEVEL=dmu
+    after top-xor top-b1-signoff b1_signoff_step dmu
 ) &
 wait
+after top-signoff top-release signoff_step "$STEPS/top-release.run" signoff/dmu.toml \
+    --release --out "$OUT/dmu_release"
+after tile-b1-signoff tile-b1-release signoff_step "$STEPS/tile-b1-release.run" \
+    signoff/dmu_tile_b1.toml --release --out "$OUT/dmu_tile_b1_release"
+after top-b1-signoff top-b1-release signoff_step "$STEPS/top-b1-release.run" \
+    signoff/dmu_b1.toml --release --out "$OUT/dmu_b1_release"
+step handoff make handoff
 # The IR sum reads both runs' reports whatever their verdicts, and fails by
 # itself where a report or its drop figures are missing
 step ir-sum make ir-sum
