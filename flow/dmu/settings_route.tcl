@@ -44,8 +44,11 @@ set route_hold_margin_ps       2
 set eco_setup_margin_ps         5
 set eco_hold_margin_ps          3
 
-# Detailed routing stops after this pass
-set detail_route_passes        64
+# Detailed routing stops after this many passes
+# The router's violations at the east arm's centre end fell from 15,125 to
+# 245 in its first seven passes, then by about 10 a pass at 3 to 4 minutes
+# a pass (runs record R18), so it stops after the seventh.
+set detail_route_passes        6
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break the
