@@ -13,3 +13,17 @@ dmu_tile,setup_slack_ns,0.006731
 dmu_tile,synth_cells,26201
 dmu_tile,timed_endpoints,17168
 dmu_tile,wire_length_um,240087
+dmu_tile_b1,bench_hit_latency_cycles,5
+dmu_tile_b1,bench_rows_per_cycle,1
+dmu_tile_b1,cell_area_um2,4064.09
+dmu_tile_b1,core_area_um2,18812.9
+dmu_tile_b1,die_area_um2,19110.3
+dmu_tile_b1,excepted_endpoints,0
+dmu_tile_b1,exceptions,2
+dmu_tile_b1,hold_slack_ns,0.004451
+dmu_tile_b1,period_ns,0.943
+dmu_tile_b1,power_mw,31.4477
+dmu_tile_b1,setup_slack_ns,0.006731
+dmu_tile_b1,synth_cells,26262
+dmu_tile_b1,timed_endpoints,17168
+dmu_tile_b1,wire_length_um,240191

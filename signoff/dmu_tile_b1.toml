@@ -19,11 +19,11 @@ odb   = "$b1/dmu_tile/6_final.odb"
 gds   = "$b1/dmu_tile/6_final.gds"
 
 # ---- Metal-only change -------------------------------------------------------
+# The base layers are held by base_layers, and no routing layer is listed,
+# since a metal-only change rewires on every metal and via layer.
 [frozen]
 start  = "$a0/dmu_tile/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
-          "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
 # No cell is added, removed, moved or resized. The gate count of each change
 # is read from the B1 netlists by make eco-gates.
