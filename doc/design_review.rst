@@ -618,12 +618,47 @@ between two clears and the delayed clear is low in every clear's first cycle.
 A set and a clear in one cycle leave the flag set. A control reset alone
 clears the flag through its data input ahead of any set. A clear decoded from
 a write that the port refuses as that reset asserts changes nothing, since the
-reset clears the flag in the same cycles. A core reset alone leaves both flops
-and drops ``FIFO_LEVEL`` to 0. At power-up the flag has no reset pin, and the
-control reset forces its data input low. The ``clk`` capture at the edge
-between two ``ctl_clk`` edges has 872 ps (943 - 30 - 40.7) before its setup
-time on the insertion of R07, enough for an unbuffered wire of several hundred
-micrometres driven by a spare gate. ``FIFO_LEVEL`` reaches 66 with the FIFO
-and the output stage full (B1 backpressure run), and bit 6 of the level covers
-64 to 66. Both changes stay under 30 gates with the counts of items E2 and E7.
-Items E1 to E9 are open.
+reset clears the flag in the same cycles. A core reset alone leaves the
+status block's flops and drops ``FIFO_LEVEL`` to 0. At power-up the flag has
+no reset pin, and the control reset forces its data input low. The ``clk``
+capture at the edge between two ``ctl_clk`` edges has 872 ps
+(943 - 30 - 40.7) before its setup time on the insertion of R07, enough for
+an unbuffered wire of several hundred micrometres driven by a spare gate.
+``FIFO_LEVEL`` reaches 66 with the FIFO and the output stage full (B1
+backpressure run), and bit 6 of the level covers 64 to 66. Both changes stay
+under 30 gates with the counts of items E2 and E7.
+
+E8 is fixed in the patched RTL and in the change script. The B1 top's sign-off
+was run on the patched RTL for its function checks alone, and with their open
+items removed, bench, coverage and mutants pass. All 12 bench runs pass, run
+registers among them, coverage reaches 98.9% of lines and 96.6% of branches,
+and the benches catch 30 of 30 drawn mutants and 18 of 20 in control logic.
+The two survivors lie in the tile's credit count and pending-miss FIFO,
+outside both changes. ``make b1-bench-fault``, ``make reset-x-b1`` and ``make
+reset-x-b1-fault`` pass.
+
+The top's spares are enough for the fix. The placement of runs record R13 has
+50 recipe copies in 31 clusters (1,100 spare cells, 100 of them flops), and
+the clusters beside the FIFO level and the read data register take two copies
+each. Each of them holds four flops, eight each of NAND2, NOR2 and inverters,
+and four each of AO21 and OA21, against the three flops, seven NAND2, six
+NOR2, two inverters, four AO21 and two OA21 of change 2. The top's B1 change
+stage was run on a copy of R13's routed and repaired top, an older database
+than the current flow builds, with the A0 tile abstract kept beside it. The
+change script found every A0 net it needs, took its 21 gates and three flops
+from clusters 0, 1, 8 and 15, all along the centre column between the FIFO
+level and the control registers, and marked 52 nets for routing. The new flop
+(``spare_1_sdfhx1_42``) keeps its ``clk`` leaf and its place in chain 25. The
+detailed route, on two threads, went from 874 violations after its first pass
+to 278 after its eleventh, 275 of them in the 20 um square at x 180 to 200 um
+and y 140 to 160 um that R13 left congested, and none on the 52 changed nets.
+Its passes had slowed to 17 minutes each, so the stage was stopped in its
+twelfth pass and wrote no database. The same wiring was also run without
+routing on another copy, and its netlist gives 24 of the 1,100 spare cells in
+use for change 2, 21 gates and three flops. An evaluation of the wired read
+path over its ten inputs, with the script's own truth tables, gave the
+function of specification section 12.3. ``make eco-gates`` cannot run yet,
+since neither level has a B1 netlist, and no B1 netlist was simulated or
+timed.
+
+Items E1 to E7 and E9 are open.
