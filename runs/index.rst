@@ -59,6 +59,7 @@ R16     ``dmu_tile``  global route         +49.9     0         +6.3       0     
 R16     ``dmu_tile``  detailed route       -         -         -          -         0       9,901 (53%)
 R16     ``dmu_tile``  final, unrepaired    +6.7      0         -8.9       0         0       9,901 (53%)
 R17     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0         0       9,901 (53%)
+R19     ``dmu_tile``  B1 final, sign-off   +6.7      0         +4.5       0         0       9,901 (53%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -88,6 +89,7 @@ The records are:
 - R15, tile with the north gaps' top rows removed (``r15_tile_gap_rows_removed.rst``)
 - R16, tile with the north pins spread (``r16_tile_north_pins_spread.rst``)
 - R17, tile repaired on its routed database (``r17_tile_routed_repair.rst``)
+- R19, B1 tile on the routed A0 tile (``r19_tile_b1_on_routed_a0.rst``)
 
 RTL freeze
 ==========
