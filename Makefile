@@ -51,7 +51,7 @@ CTS_IN        := $(CTS_TCL) $(SDC) $(BUILD)/4_place.odb $(CTS_SCRIPT)
 GRT_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/5_cts.odb flow/common/route.tcl
 ROUTE_IN      := $(ROUTE_TCL) $(BUILD)/6_1_grt.odb flow/common/route.tcl
 ECO_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/6_route.odb flow/common/eco.tcl \
-                 flow/common/eco_run.sh
+                 flow/common/eco_run.sh $(wildcard flow/$(LEVEL)/settings_eco.tcl)
 FINAL_IN      := $(ROUTE_TCL) $(BUILD)/6_2_eco.odb flow/common/final.tcl
 
 # ----------------------------------------------------------------------------

@@ -144,43 +144,49 @@ if {$eco_step eq "repair"} {
         }
     }
 
-    # So are the nets of the cells within a micron of a new or moved cell,
-    # in its row and the rows either side. A pin's
-    # access points change with its neighbours, and the router stops the
-    # session (DRT-1231) on a pin that has none left, even on a net that
-    # repair did not touch.
+    # Cells placed by repair
     set moved {}
     foreach inst [$block getInsts] {
         if {![dict exists $locked_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             lappend moved $inst
         }
     }
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] $inst
+
+    # So are the nets of the cells within a micron of a placed cell, in its
+    # row and the rows either side, since a pin's access points change with
+    # its neighbours. A level may leave them in place.
+    set reroute_neighbours 1
+    if {[file exists flow/$level/settings_eco.tcl]} {
+        source flow/$level/settings_eco.tcl
     }
-    set reach [expr {[$block getDbUnitsPerMicron] * 1}]
-    set neighbour_nets 0
-    foreach inst $moved {
-        set box [$inst getBBox]
-        set x_min [expr {[$box xMin] - $reach}]
-        set x_max [expr {[$box xMax] + $reach}]
-        set height [expr {[$box yMax] - [$box yMin]}]
-        foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-            if {![dict exists $rows $y]} {
-                continue
-            }
-            foreach other [dict get $rows $y] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max} {
+    if {$reroute_neighbours} {
+        set rows [dict create]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] $inst
+        }
+        set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+        set neighbour_nets 0
+        foreach inst $moved {
+            set box [$inst getBBox]
+            set x_min [expr {[$box xMin] - $reach}]
+            set x_max [expr {[$box xMax] + $reach}]
+            set height [expr {[$box yMax] - [$box yMin]}]
+            foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+                if {![dict exists $rows $y]} {
                     continue
                 }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        lappend changed_nets $net
-                        incr neighbour_nets
+                foreach other [dict get $rows $y] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max} {
+                        continue
+                    }
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} {
+                            lappend changed_nets $net
+                            incr neighbour_nets
+                        }
                     }
                 }
             }
