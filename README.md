@@ -60,7 +60,7 @@ Closed at this revision:
   that removed a 235 ps hold miss from a detoured clock net.
 - Respin B1 in RTL: the two changes as patches in `eco/`, their gate-level
   design from the spare cells (specification section 12.2, 12 cells per bank
-  and 23 at the top by `scripts/eco_gates.py`), the B1 benches (all A0 runs
+  and 24 at the top by `scripts/eco_gates.py`), the B1 benches (all A0 runs
   plus the runs of changes 1 and 2), the four-state reset simulation of B1,
   the B1 sign-off configurations with a `[frozen]` table, the ECO stage of
   both levels (`flow/eco/`), the layout XOR (`scripts/xor_gds.py`) and the
@@ -79,24 +79,31 @@ Closed at this revision:
   `runs/signoff.csv`. `signoff run --release` passes on it as well. The
   routed tile is drawn in `doc/images/dmu_tile_routed.png`
   (`make tile-picture`).
+- B1 of the tile on R17's routed tile (R19): change 1 routes clean on the
+  tile's spares, gives SIGNOFF PASS with its release bars (no cell added,
+  moved or resized, 45 nets rerouted, the layout proved equal to the patched
+  RTL), and the XOR against A0 passes with differences on M1 to M5 and V1 to
+  V4 only. The STATUS read of design review E8 now returns the flag from
+  before a clearing write, from a third spare flop, and the B1 top's bench
+  passes all its runs.
 
 Open at this revision:
 
-- The top on the new plan. Its global route keeps 1,797 of overflow where
-  the east arm meets the centre, where the placer packs the packer's shift
-  network (1,668 cells in the arm's first 38 um, runs record R13). Three further trials
-  (head anchors, routability-driven placement, 30 extra passes) did not
-  remove it (R12). Repair at global route had not finished after 85 minutes
-  (R13). The top was routed with four router passes, which left 662
-  violations, 619 of them in that patch, and 624 after the routed
-  database's repair, whose worst setup miss (-69.8 ps) is on the tiles'
-  scan outputs (R13).
+- The top on the new plan (R12, R13, R18). Rebuilt on the signed-off
+  tile's views, with a buffer at each tile scan output, it meets setup at
+  the clock tree (+10.1 ps) and keeps 1,532 of global-route overflow at the
+  centre cross's east side, mostly on M6 over the tiles. Four attempts have
+  not removed it (head anchors, routability-driven placement and 30 extra
+  passes in R12, a density limit at the east arm in R18). Routed in seven
+  passes it has 245 violations, all in the east arm's first 38 um where the
+  packer's shift network is packed, and setup -46.0 ps and hold -28.5 ps
+  before the routed database's repair (R18). A first repair that also
+  rerouted the neighbouring nets took setup to -472.4 ps on detours, and
+  the top now reroutes only its changed nets.
 - Flat timing, flat insertion and skew, the top's IR drop, DRC and LVS, and
   the IR sum on the new plan wait on the routed levels.
-- B1 on routed databases: the ECO stages, the B1 sign-off runs, the XOR and
-  the hand-off views have run only on placed or clock-tree databases. One B1
-  run fails: a STATUS read accepted with a write that clears bit 8 reads the
-  cleared bit (design review E8).
+- B1 at the top on a routed database, its sign-off run, XOR and hand-off
+  views. The B1 tile is done (below).
 
 ## Targets and results
 
@@ -111,28 +118,30 @@ on the new one.
 |---|---|---|---|
 | Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload |
 | Hit latency | at most 12 cycles | 12 | bench, workload |
-| Core clock | 943 ps | tile +6.7 ps, SIGNOFF PASS (R17); top routed -69.8 ps after repair, on the tiles' scan outputs (R13) | sign-off, flow |
-| Hold | 8 ps uncertainty | tile +4.9 ps, SIGNOFF PASS (R17); top routed -1.2 ps after repair (R13) | sign-off, flow |
+| Core clock | 943 ps | tile +6.7 ps, SIGNOFF PASS (R17), B1 tile +6.7 ps (R19); top routed -46.0 ps before repair (R18) | sign-off, flow |
+| Hold | 8 ps uncertainty | tile +4.9 ps, SIGNOFF PASS (R17), B1 tile +4.5 ps (R19); top routed -28.5 ps before repair (R18) | sign-off, flow |
 | Port budgets | 380, 425, 520, 940 ps | tile passed (R17); top not measured on the new plan | sign-off |
 | Insertion and skew | 595 ps, 714 ps, skew 100 ps | top's own registers, routed: clk 431.3 to 481.0 ps, spread 49.7 ps (R13); flat not measured on the new plan | flow |
 | Modes | func, shift at 100 MHz | tile passed both (R17) | sign-off |
 | Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 53% at global route, routed clean on M1 to M5 and repaired clean (R16, R17) | flow, sign-off |
 | Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die, channels 11.86 to 11.90 um | R07, floorplan check |
 | Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI |
-| SLVT share | at most 32% of cells | tile 9.9% (R17), top 6.3% (R12, A) | flow |
+| SLVT share | at most 32% of cells | tile 9.9% (R17), top 6.4% (R18) | flow |
 | Static IR drop | at most 2% per rail, both levels | tile 0.20% VDD, 0.43% VSS (R17); old plan: top 21.76% VDD (R07), since when the channel-edge rails' vias are mended | sign-off, ir-sum |
 | Spare cells | 3% of cell area, within 30 um of every flop | tile 3.62% of cell area at placement (R16); old plan: tile 3.19%, 27.5 um (R09), top 3.18%, 27.8 um (R07) | design-targets |
 | Tile cells | about 21,000 | 24,243 logic cells, 30,180 in all at global route (R16) | flow |
-| Top cells | about 16,000 | 22,127 logic cells, 28,965 in all after the clock tree (R12, A) | flow |
-| Top routing | no overflow, no violations | 1,797 overflow (R12, A), 624 router violations after four passes and the repair (R13) | flow |
-| B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 23 cells (21 gates, 2 flops) | eco-gates |
+| Top cells | about 16,000 | 22,127 logic cells, 29,122 in all after the clock tree (R18) | flow |
+| Top routing | no overflow, no violations | 1,532 overflow, 245 router violations after seven passes (R18) | flow |
+| B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 24 cells (21 gates, 3 flops) | eco-gates |
+| B1 respin | metal only, signed off | tile: no cell added, moved or resized, SIGNOFF PASS, XOR on metal and via only (R19); top not yet on a routed database | sign-off, xor |
 
 The flow figures come from the runs named, at commits `c4c0977` (R12),
-`7af1987` (R16), `be67661` (R17) and `0401b9b` with the settings that R13
+`7af1987` (R16), `be67661` (R17, R18 to global route), `4f1654e` (R18's
+detailed route), `4b99efb` (R19) and `0401b9b` with the settings that R13
 names. The bench,
 coverage and mutant figures come from the sign-off command's function group
 at commit `67fdf05`. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
-`7f9caa7` and `7af1987` (the spread north pins) with an empty HOME: 15 steps
+`7f9caa7`, `7af1987`, `f2a80c7` and `e649c4a` with an empty HOME: 15 steps
 in 29 to 39 minutes, each beside one to three layout runs on the same
 machine.
 
