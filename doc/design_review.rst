@@ -642,23 +642,35 @@ The top's spares are enough for the fix. The placement of runs record R13 has
 the clusters beside the FIFO level and the read data register take two copies
 each. Each of them holds four flops, eight each of NAND2, NOR2 and inverters,
 and four each of AO21 and OA21, against the three flops, seven NAND2, six
-NOR2, two inverters, four AO21 and two OA21 of change 2. The top's B1 change
-stage was run on a copy of R13's routed and repaired top, an older database
-than the current flow builds, with the A0 tile abstract kept beside it. The
-change script found every A0 net it needs, took its 21 gates and three flops
-from clusters 0, 1, 8 and 15, all along the centre column between the FIFO
-level and the control registers, and marked 52 nets for routing. The new flop
-(``spare_1_sdfhx1_42``) keeps its ``clk`` leaf and its place in chain 25. The
-detailed route, on two threads, went from 874 violations after its first pass
-to 278 after its eleventh, 275 of them in the 20 um square at x 180 to 200 um
-and y 140 to 160 um that R13 left congested, and none on the 52 changed nets.
-Its passes had slowed to 17 minutes each, so the stage was stopped in its
-twelfth pass and wrote no database. The same wiring was also run without
-routing on another copy, and its netlist gives 24 of the 1,100 spare cells in
-use for change 2, 21 gates and three flops. An evaluation of the wired read
-path over its ten inputs, with the script's own truth tables, gave the
-function of specification section 12.3. ``make eco-gates`` cannot run yet,
-since neither level has a B1 netlist, and no B1 netlist was simulated or
-timed.
+NOR2, two inverters, four AO21 and two OA21 of change 2.
+
+The top's B1 change stage was run on a copy of R13's routed and repaired top,
+an older database than the current flow builds, with the A0 tile abstract kept
+beside it. The change script found every A0 net it needs, took its 21 gates
+and three flops from clusters 0, 1, 8 and 15, all along the centre column
+between the FIFO level and the control registers, and marked 52 nets for
+routing. The new flop (``spare_1_sdfhx1_42``) keeps its ``clk`` leaf and its
+place in chain 25. With the router stopping after its seventh pass, as the
+top's settings now give, the stage took two hours on two threads and left 304
+violations, against 624 in R13's database. Of these, 298 lie in the 20 um
+square at x 180 to 200 um and y 140 to 160 um that R13 left congested, and
+none is on a changed net. The final netlist keeps R13's 29,143 cells. ``make
+eco-gates`` on it and on the B1 tile of R19 counts 12 cells for change 1 and
+24 for change 2 (21 gates and three flops), both under 30.
+
+The timing of the change on that database, with its extracted parasitics and
+the A0 tile views, is given below.
+
+=====================================================  ======  =====  ========
+Path                                                   Corner  Check  Slack
+=====================================================  ======  =====  ========
+worst path through the change                          slow    setup  292.5 ps
+flag into the new flop                                 fast    hold   40.8 ps
+new flop into ``s_axil_rdata_reg[8]``                  fast    hold   55.8 ps
+``u_control.write_word[5]`` into the delayed clear     fast    hold   -8.0 ps
+=====================================================  ======  =====  ========
+
+The hold miss passes through the clear decode and is the case of E4, which
+stays open. No B1 netlist was simulated.
 
 Items E1 to E7 and E9 are open.
