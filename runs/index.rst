@@ -59,6 +59,10 @@ R16     ``dmu_tile``  global route         +49.9     0         +6.3       0     
 R16     ``dmu_tile``  detailed route       -         -         -          -         0       9,901 (53%)
 R16     ``dmu_tile``  final, unrepaired    +6.7      0         -8.9       0         0       9,901 (53%)
 R17     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0         0       9,901 (53%)
+R18     ``dmu``       global route, A      -227.2    -2,487    -42.2      1,573     -       -
+R18     ``dmu``       global route, B      -78.1     -147      -58.8      1,532     -       -
+R18     ``dmu``       detailed route, 7    -46.0     -         -28.5      1,532     245     -
+R18     ``dmu``       final, sign-off      -383.9    -20,046   -2.6       1,532     271     82,520 (85%)
 R19     ``dmu_tile``  B1 final, sign-off   +6.7      0         +4.5       0         0       9,901 (53%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
@@ -89,6 +93,7 @@ The records are:
 - R15, tile with the north gaps' top rows removed (``r15_tile_gap_rows_removed.rst``)
 - R16, tile with the north pins spread (``r16_tile_north_pins_spread.rst``)
 - R17, tile repaired on its routed database (``r17_tile_routed_repair.rst``)
+- R18, top on the signed-off tile, routed and repaired (``r18_top_on_new_tile.rst``)
 - R19, B1 tile on the routed A0 tile (``r19_tile_b1_on_routed_a0.rst``)
 
 RTL freeze

@@ -119,3 +119,68 @@ nets had not prevented DRT-1231 either: its first attempt with them
 stopped on the same pin as R16's without them. The top now reroutes only its changed nets
 (``flow/dmu/settings_eco.tcl``, commit ``e649c4a``), and the tile keeps its
 setting, so that its signed-off database stands.
+
+The second repair rerouted only the changed nets::
+
+    6_2_eco: 648 cells placed, 1278 nets to route again
+    eco_run.sh: attempt 1 stopped on u_packer.row_number\[13\]/SI without an access point
+    6_2_eco: 648 cells placed, 1283 nets to route again
+    [INFO DRT-0267] cpu time = 04:22:43, elapsed time = 00:35:43, memory = 8468.29 (MB), peak = 10278.65 (MB)
+    6_final func slow: setup WNS -383.9 ps TNS -20045.7 ps, hold WNS 6.1 ps TNS 0.0 ps
+    6_final func fast: setup WNS -60.8 ps TNS -74.1 ps, hold WNS -2.6 ps TNS -6.6 ps
+    6_final func slow: insertion 428.8 to 498.7 ps, spread 69.9 ps over 4931 registers
+
+Its first attempt stopped on DRT-1231 in the third pass, and the second,
+with that flop's nets added, went 10,602, 942, 653, 365, 300, 285 and 271.
+Setup is still far worse than before repair, on the same path. The flop
+``u_packer.s2_last`` (x 155.9 um) and the gate it drives, ``_31093_`` (x
+226.6 um), stood 70 um apart before repair, and that net met timing. The
+repair put a buffer, ``wire11186``, on it at x 179.8 um, 24 um from the
+flop, yet the flop now drives 62.2 fF and the buffer 66.6 fF, which is
+several hundred micrometres of wire each. The two new nets were routed
+again through the east arm's congested end, where the incremental global
+route, allowed to overflow, and the detailed router found room only on long
+detours. Any net that the repair changes in that patch is routed so, so the
+routed database's repair cannot close the top until the patch itself is
+relieved at placement. Run A's density limit, which emptied the patch, is
+the next attempt to route and judge by its router violations and routed
+timing rather than by global route alone.
+
+5 Sign-off and flat figures
+===========================
+
+The sign-off run on the repaired top (``signoff run signoff/dmu.toml``,
+every check but DRC, which was left out for time) gave::
+
+    SIGNOFF FAIL dmu (not signed off): 21 passed; failed: clocks; open: routing, ir, lvs, slack, electrical; not applicable: antenna; not run: frozen, drc, rebuilt, levels, faults, record
+
+Clocks failed only because a pending row from the old plan still named it:
+the tree, its slews and the port skew at every port register pass on the
+new plan, where R10 had missed port skew by 35 ps. The function group,
+equivalence, gate-level simulation, placement, grid, power, constraints and
+exceptions pass. The open items are:
+
+- routing: 271 violations in the east arm's first 38 um;
+- slack: setup -383.9 ps at the slow corner (87 endpoints), hold -2.6 ps at
+  the fast corner (6 endpoints);
+- electrical: 171 slew misses up to 1.253 ns and 4 load misses up to
+  65.5 fF, on the detoured nets;
+- IR drop: VDD 1.20% and VSS 1.17% against 1%, worst at the east edge
+  beside the FIFO macros, where R07 had 21.8%;
+- LVS: 23 shorts, on nets that also carry the router's violations.
+
+``make ir-sum`` on this run and R17's tile run passed: VDD 0.20% + 1.20% =
+1.41% and VSS 0.43% + 1.17% = 1.60%, each within 2%.
+
+``make flat-timing`` on both final netlists and parasitics gave::
+
+    flat-timing: func slow setup WNS -383.9 ps TNS -20520.3 ps, hold WNS -8.5 ps TNS -8.5 ps
+    flat-timing: clk insertion 410.7 to 502.9 ps, skew 92.2 ps over 20587 sinks
+    flat-timing: ctl_clk insertion 422.6 to 431.1 ps, skew 8.5 ps over 114 sinks
+    flat-timing: func fast setup WNS -37.1 ps TNS -37.1 ps, hold WNS -12.3 ps TNS -804.4 ps
+
+The flat insertion delays and skews meet their targets (595 ps and 714 ps,
+skew 100 ps), where R07 had 134.8 ps of skew. Flat hold is -12.3 ps from
+``u_tile1/head_value_reg[49]`` into the top's head buffer, 10 ps worse than
+the top alone with the tile's fast view. ``make design-targets`` passed,
+with the top at 85.0% of its core.

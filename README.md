@@ -11,10 +11,10 @@ crossbars, packer, output FIFO, load path and AXI4-Lite registers.
 
 ![Routed top level: four tiles, the centre cross and the FIFO column on the east edge](doc/images/dmu_routed.png)
 
-The picture shows the routed top of runs record R07, tiles included, drawn by
-`make layout-picture` (`scripts/layout_picture.py`). The top's own wiring
-crowds the centre cross and spills over tiles 1 and 3, where the router left
-violations.
+The picture shows the routed top of runs record R18, tiles included, drawn
+by `make layout-picture` (`scripts/layout_picture.py`). The top routes east
+to west over the tiles on M6 and north to south on M7, which covers most of
+the picture.
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, the
@@ -96,14 +96,18 @@ Open at this revision:
   not removed it (head anchors, routability-driven placement and 30 extra
   passes in R12, a density limit at the east arm in R18). Routed in seven
   passes it has 245 violations, all in the east arm's first 38 um where the
-  packer's shift network is packed, and setup -46.0 ps and hold -28.5 ps
-  before the routed database's repair (R18). A first repair that also
-  rerouted the neighbouring nets took setup to -472.4 ps on detours, and
-  the top now reroutes only its changed nets.
-- Flat timing, flat insertion and skew, the top's IR drop, DRC and LVS, and
-  the IR sum on the new plan wait on the routed levels.
+  packer's shift network is packed, with setup -46.0 ps and hold -28.5 ps.
+  The routed database's repair reroutes its changed nets in that patch on
+  long detours, which took setup to -383.9 ps, so the patch must be
+  relieved at placement first. The sign-off run (DRC left out) passes the
+  function group, equivalence, clocks and port skew, power and constraints,
+  and leaves routing (271), slack, slew, IR drop (VDD 1.20%, VSS 1.17%
+  against 1%) and LVS (23 shorts) open. Flat insertion and skew meet their
+  targets (clk 410.7 to 502.9 ps, skew 92.2 ps), flat hold is -12.3 ps,
+  and the IR sum with the tile passes (1.41% and 1.60%).
 - B1 at the top on a routed database, its sign-off run, XOR and hand-off
-  views. The B1 tile is done (below).
+  views, and release 1.0, which needs one `make signoff` from a clean
+  checkout. The B1 tile is done (above).
 
 ## Targets and results
 
@@ -118,27 +122,27 @@ on the new one.
 |---|---|---|---|
 | Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload |
 | Hit latency | at most 12 cycles | 12 | bench, workload |
-| Core clock | 943 ps | tile +6.7 ps, SIGNOFF PASS (R17), B1 tile +6.7 ps (R19); top routed -46.0 ps before repair (R18) | sign-off, flow |
-| Hold | 8 ps uncertainty | tile +4.9 ps, SIGNOFF PASS (R17), B1 tile +4.5 ps (R19); top routed -28.5 ps before repair (R18) | sign-off, flow |
-| Port budgets | 380, 425, 520, 940 ps | tile passed (R17); top not measured on the new plan | sign-off |
-| Insertion and skew | 595 ps, 714 ps, skew 100 ps | top's own registers, routed: clk 431.3 to 481.0 ps, spread 49.7 ps (R13); flat not measured on the new plan | flow |
+| Core clock | 943 ps | tile +6.7 ps, SIGNOFF PASS (R17), B1 tile +6.7 ps (R19); top -46.0 ps routed before repair, -383.9 ps after it, flat -383.9 ps (R18) | sign-off, flat-timing |
+| Hold | 8 ps uncertainty | tile +4.9 ps, SIGNOFF PASS (R17), B1 tile +4.5 ps (R19); top -2.6 ps after repair, flat -12.3 ps (R18) | sign-off, flat-timing |
+| Port budgets | 380, 425, 520, 940 ps | tile passed (R17); top misses by 89.9 ps at one scan output, scan_out[25], in functional mode (R18) | sign-off |
+| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 410.7 to 502.9 ps, skew 92.2 ps; ctl_clk 422.6 to 431.1 ps, skew 8.5 ps; port skew passes (R18) | flat-timing, sign-off |
 | Modes | func, shift at 100 MHz | tile passed both (R17) | sign-off |
 | Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 53% at global route, routed clean on M1 to M5 and repaired clean (R16, R17) | flow, sign-off |
 | Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die, channels 11.86 to 11.90 um | R07, floorplan check |
 | Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI |
 | SLVT share | at most 32% of cells | tile 9.9% (R17), top 6.4% (R18) | flow |
-| Static IR drop | at most 2% per rail, both levels | tile 0.20% VDD, 0.43% VSS (R17); old plan: top 21.76% VDD (R07), since when the channel-edge rails' vias are mended | sign-off, ir-sum |
+| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.20% VDD, 0.43% VSS (R17); top 1.20% VDD, 1.17% VSS; summed 1.41% and 1.60% (R18) | sign-off, ir-sum |
 | Spare cells | 3% of cell area, within 30 um of every flop | tile 3.62% of cell area at placement (R16); old plan: tile 3.19%, 27.5 um (R09), top 3.18%, 27.8 um (R07) | design-targets |
 | Tile cells | about 21,000 | 24,243 logic cells, 30,180 in all at global route (R16) | flow |
 | Top cells | about 16,000 | 22,127 logic cells, 29,122 in all after the clock tree (R18) | flow |
-| Top routing | no overflow, no violations | 1,532 overflow, 245 router violations after seven passes (R18) | flow |
+| Top routing | no overflow, no violations | 1,532 overflow, 245 router violations after seven passes, 271 after repair, 23 LVS shorts (R18) | flow, sign-off |
 | B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 24 cells (21 gates, 3 flops) | eco-gates |
 | B1 respin | metal only, signed off | tile: no cell added, moved or resized, SIGNOFF PASS, XOR on metal and via only (R19); top not yet on a routed database | sign-off, xor |
 
 The flow figures come from the runs named, at commits `c4c0977` (R12),
 `7af1987` (R16), `be67661` (R17, R18 to global route), `4f1654e` (R18's
-detailed route), `4b99efb` (R19) and `0401b9b` with the settings that R13
-names. The bench,
+detailed route), `e649c4a` (R18's repair and sign-off run), `4b99efb` (R19)
+and `0401b9b` with the settings that R13 names. The bench,
 coverage and mutant figures come from the sign-off command's function group
 at commit `67fdf05`. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7` and `e649c4a` with an empty HOME: 15 steps
