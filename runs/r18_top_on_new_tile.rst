@@ -183,4 +183,8 @@ The flat insertion delays and skews meet their targets (595 ps and 714 ps,
 skew 100 ps), where R07 had 134.8 ps of skew. Flat hold is -12.3 ps from
 ``u_tile1/head_value_reg[49]`` into the top's head buffer, 10 ps worse than
 the top alone with the tile's fast view. ``make design-targets`` passed,
-with the top at 85.0% of its core.
+with the top at 85.0% of its core. ``make scan-shift LEVEL=dmu`` flushed
+all 28 chains through the tiles (782, 780, 704 and 111 flops), ``make
+reset-x`` on both final netlists passed with 1,099 samples of control
+outputs known after reset, and ``make check-floorplan LEVEL=dmu
+CHECK_STAGE=6_final`` passed.

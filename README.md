@@ -104,7 +104,9 @@ Open at this revision:
   and leaves routing (271), slack, slew, IR drop (VDD 1.20%, VSS 1.17%
   against 1%) and LVS (23 shorts) open. Flat insertion and skew meet their
   targets (clk 410.7 to 502.9 ps, skew 92.2 ps), flat hold is -12.3 ps,
-  and the IR sum with the tile passes (1.41% and 1.60%).
+  and the IR sum with the tile passes (1.41% and 1.60%). Scan shift
+  through all 28 chains, the four-state reset simulation of both final
+  netlists and the floorplan check pass on the routed top.
 - B1 at the top on a routed database, its sign-off run, XOR and hand-off
   views, and release 1.0, which needs one `make signoff` from a clean
   checkout. The B1 tile is done (above).
