@@ -175,6 +175,7 @@ ends with a line of passed and failed steps.
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, for A0 and B1, in `build/handoff` |
 | `make xor LEVEL=x` | XOR of a level's B1 layout against its A0 layout, failing on any layer other than metal and via |
 | `make xor-fault LEVEL=x` | the XOR on copies of A0 with a moved cell, which must fail, and an added wire, which must pass |
+| `make layout-picture`, `make tile-picture` | pictures of the routed top and tile for this README |
 | `make route-trial` | global route of the placed top with overflow by channel |
 | `make channel-report` | overflow by channel and pictures from the top's own global route |
 | `make abstract` | the tile's LEF and Liberty per corner for the top, from its latest database |
