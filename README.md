@@ -147,7 +147,7 @@ detailed route), `e649c4a` (R18's repair and sign-off run), `4b99efb` (R19)
 and `0401b9b` with the settings that R13 names. The bench,
 coverage and mutant figures come from the sign-off command's function group
 at commit `67fdf05`. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
-`7f9caa7`, `7af1987`, `f2a80c7` and `e649c4a` with an empty HOME: 15 steps
+`7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a` and `16d10dc` with an empty HOME: 15 steps
 in 29 to 39 minutes, each beside one to three layout runs on the same
 machine.
 
