@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 
 # Thread counts are pinned per level, since runs repeat exactly only at a
 # fixed count. The partition's layout runs beside the top's synthesis, its
-# sign-off run beside the top's layout, and the top's sign-off run beside
-# the flat checks.
+# sign-off and release runs beside the top's layout, and the top's runs of
+# both revisions beside the flat checks.
 TILE_THREADS="${TILE_THREADS:-8}"
 TOP_THREADS="${TOP_THREADS:-12}"
 OUT=build/signoff
@@ -78,7 +78,7 @@ wait
 after tile-layout top-layout make final views LEVEL=dmu THREADS="$TOP_THREADS" &
 (
     after tile-layout tile-signoff signoff_step "$STEPS/tile-signoff.run" signoff/dmu_tile.toml \
-        --out "$OUT/dmu_tile"
+        --record --out "$OUT/dmu_tile"
     after tile-layout tile-floorplan make check-floorplan LEVEL=dmu_tile CHECK_STAGE=6_final \
         THREADS="$TILE_THREADS"
     after tile-layout tile-scan make scan-shift LEVEL=dmu_tile SCAN_DB=build/dmu_tile/6_final.odb
@@ -86,12 +86,29 @@ after tile-layout top-layout make final views LEVEL=dmu THREADS="$TOP_THREADS" &
     after tile-xor tile-b1-signoff b1_signoff_step dmu_tile
     after tile-signoff tile-release signoff_step "$STEPS/tile-release.run" signoff/dmu_tile.toml \
         --release --out "$OUT/dmu_tile_release"
+    after tile-b1-signoff tile-b1-release signoff_step "$STEPS/tile-b1-release.run" \
+        signoff/dmu_tile_b1.toml --release --out "$OUT/dmu_tile_b1_release"
 ) &
 wait
 
 # ---- Top sign-off, flat checks ---------------------------------------------
+# The top's runs take most of an hour each, so its plain and release runs,
+# and those of its B1 revision, run side by side, each in its own folder.
+# The plain runs write runs/signoff.csv (--record). The tile's release run
+# follows its plain run and reads the new figures; the top's starts beside
+# its plain run and reads the figures committed before it.
 after top-layout top-signoff signoff_step "$STEPS/top-signoff.run" signoff/dmu.toml \
-    --out "$OUT/dmu" &
+    --record --out "$OUT/dmu" &
+after top-layout top-release signoff_step "$STEPS/top-release.run" signoff/dmu.toml \
+    --release --out "$OUT/dmu_release" &
+(
+    after top-layout top-xor make xor-fault xor LEVEL=dmu
+    after top-xor top-b1-synth make eco-b1-synth
+    after top-b1-synth top-b1-signoff b1_signoff_step dmu &
+    after top-b1-synth top-b1-release signoff_step "$STEPS/top-b1-release.run" \
+        signoff/dmu_b1.toml --release --out "$OUT/dmu_b1_release" &
+    wait
+) &
 (
     after top-layout top-floorplan make check-floorplan LEVEL=dmu CHECK_STAGE=6_final \
         THREADS="$TOP_THREADS"
@@ -99,16 +116,8 @@ after top-layout top-signoff signoff_step "$STEPS/top-signoff.run" signoff/dmu.t
     after top-layout flat-timing make -j3 flat-timing
     after top-layout reset-x make reset-x NETLIST="build/dmu/6_final.v build/dmu_tile/6_final.v"
     after top-layout top-scan make scan-shift LEVEL=dmu SCAN_DB=build/dmu/6_final.odb
-    after top-layout top-xor make xor-fault xor LEVEL=dmu
-    after top-xor top-b1-signoff b1_signoff_step dmu
 ) &
 wait
-after top-signoff top-release signoff_step "$STEPS/top-release.run" signoff/dmu.toml \
-    --release --out "$OUT/dmu_release"
-after tile-b1-signoff tile-b1-release signoff_step "$STEPS/tile-b1-release.run" \
-    signoff/dmu_tile_b1.toml --release --out "$OUT/dmu_tile_b1_release"
-after top-b1-signoff top-b1-release signoff_step "$STEPS/top-b1-release.run" \
-    signoff/dmu_b1.toml --release --out "$OUT/dmu_b1_release"
 step handoff make handoff
 # The IR sum reads both runs' reports whatever their verdicts, and fails by
 # itself where a report or its drop figures are missing
