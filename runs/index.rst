@@ -74,6 +74,11 @@ R23     ``dmu``       global route, S8     -361.1    -2,285    -50.1      1,731 
 R23     ``dmu``       detailed route, S8   -266.1    -         -33.6      1,731     340     -
 R23     ``dmu``       global route, S8k    -85.9     -148      -65.4      1,394     -       -
 R23     ``dmu``       global route, S8m    -85.9     -148      -65.4      1,394     -       -
+R24     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0         0       9,905 (53%)
+R24     ``dmu_tile``  B1 final, sign-off   +6.7      0         +4.5       0         0       -
+R24     ``dmu``       global route         -85.9     -148      -65.4      1,394     -       -
+R24     ``dmu``       detailed route, 7    -48.3     -         -51.9      1,394     177     82,455 (85%)
+R24     ``dmu``       final, sign-off      -459.3    -17,548   -2.0       1,394     95      82,516 (85%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -107,6 +112,7 @@ The records are:
 - R19, B1 tile on the routed A0 tile (``r19_tile_b1_on_routed_a0.rst``)
 - R20, top with spare clusters spread and the east column's grid, its repair stopped on pins without access points; trials R21 and R22 in the same record (``r20_top_spares_spread.rst``)
 - R23, both levels rebuilt, the east arm padded (S8), and its spare clusters moved out (S8k) (``r23_top_padding_spare_keepout.rst``)
+- R24, ``make signoff`` from a clean checkout, with the release runs (``r24_clean_signoff.rst``)
 
 RTL freeze
 ==========
