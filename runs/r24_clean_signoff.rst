@@ -166,8 +166,16 @@ The pending list was then brought up to date with these figures (commit
 removed), and the top's sign-off run repeated on the same build, with
 ``--record``, in its own folder::
 
-    (running when this record was written; its verdict follows in a later
-    revision of this record)
+    SIGNOFF OPEN dmu (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... setup_slack_ns=-0.45933 hold_slack_ns=-0.002029 ...
+
+Every miss is on the pending list, with the same figures as the first run,
+and ``runs/signoff.csv`` now holds the top's figures (the same rows as the
+first run wrote). The IR sum, which ``make signoff`` runs only after the
+B1 top, was run by hand on the same build::
+
+    ir_sum: PASS VDD: 0.2047% (dmu_tile) + 0.6683% (dmu) = 0.873%, at most 2%
+    ir_sum: PASS VSS: 0.4311% (dmu_tile) + 0.5681% (dmu) = 0.9993%, at most 2%
 
 4 Top, revision B1
 ==================

@@ -1,4 +1,19 @@
 name,figure,value
+dmu,bench_hit_latency_cycles,12
+dmu,bench_rows_per_cycle,0.9982
+dmu,cell_area_um2,4042.55
+dmu,core_area_um2,97082.1
+dmu,die_area_um2,97418.9
+dmu,excepted_endpoints,8
+dmu,exceptions,6
+dmu,hold_slack_ns,-0.002029
+dmu,max_delays_ns,10.943
+dmu,period_ns,0.943
+dmu,power_mw,199.637
+dmu,setup_slack_ns,-0.459332
+dmu,synth_cells,22580
+dmu,timed_endpoints,27660
+dmu,wire_length_um,634142
 dmu_tile,bench_hit_latency_cycles,5
 dmu_tile,bench_rows_per_cycle,1
 dmu_tile,cell_area_um2,4064.09

@@ -47,11 +47,12 @@ made. One `make signoff` from a clean checkout (runs record R24, commit
 - That run's own top sign-off run failed on two rows of the pending list
   that no longer applied (IR, which now passes, and the record, which
   `--record` leaves unjudged) as well as on the open items. The list now
-  holds R24's figures, and the top's run was being repeated on the same
-  build when this revision was written.
+  holds R24's figures, and the top's run repeated on the same build at
+  commit `e2e8c48` gives **SIGNOFF OPEN**: every miss is pending. The IR sum
+  on that build passes (0.87% on VDD, 1.00% on VSS, against 2%).
 - The B1 top was being built by that run's XOR step (the ECO flow's two
-  threads take hours at the top); its sign-off runs, the hand-off views and
-  the IR sum come after it, and release 1.0 waits for them.
+  threads take hours at the top); its sign-off runs and the hand-off views
+  come after it, and release 1.0 waits for them.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -124,8 +125,8 @@ Open at this revision (figures of R24 unless named):
   -4.7 ps, and the clk skew 116.0 ps against 100 ps (the east arm's leaves
   read 522.1 ps after the repair against at most 465 ps after the tree).
   220 slew and 7 capacitance misses lie on the rerouted nets.
-- The B1 top's sign-off, the hand-off views, the IR sum and the release
-  runs of the top at A0 and B1: see above. The top's own release run fails
+- The B1 top's sign-off, the hand-off views and the release runs of the
+  top at A0 and B1: see above. The top's own release run fails
   on its open items, as a release run must.
 
 ## Targets and results
@@ -148,7 +149,7 @@ and 30 ps of setup uncertainty, and hold at the fast corner.
 | Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um | floorplan check, sign-off goals (R24) |
 | Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI, R24 |
 | SLVT share | at most 32% of cells | tile 9.9%, top 6.3% (R24) | design-targets |
-| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS (R24); the sum (`make ir-sum`) runs after the B1 top and has not run in R24 | sign-off, ir-sum |
+| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.87% and 1.00% (R24) | sign-off, ir-sum |
 | Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.14%, 28.1 um (R24) | design-targets |
 | Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R24) | sign-off |
 | Top cells | about 16,000 | 22,127 logic cells, 29,910 in all after repair (R24) | flow |
@@ -157,7 +158,9 @@ and 30 ps of setup uncertainty, and hold at the fast corner.
 | B1 respin | metal only, signed off | tile: no cell added, moved or resized, SIGNOFF PASS, XOR on metal and via only (R24); top: see Status | sign-off, xor |
 
 Every figure in the table comes from R24, the `make signoff` run of commit
-`143d39f` in a fresh clone with an empty build folder. Earlier figures stand in the
+`143d39f` in a fresh clone with an empty build folder, and from the top's
+sign-off run and IR sum repeated on its build at commit `e2e8c48`. Earlier
+figures stand in the
 records R01 to R23. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
 `6ff46c4` and `143d39f` with an empty HOME: 15 steps in 18 to 39 minutes,
