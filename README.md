@@ -163,7 +163,7 @@ sign-off run and IR sum repeated on its build at commit `e2e8c48`. Earlier
 figures stand in the
 records R01 to R23. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4` and `143d39f` with an empty HOME: 15 steps in 18 to 39 minutes,
+`6ff46c4`, `143d39f` and `8e4882b` with an empty HOME: 15 steps in 18 to 39 minutes,
 each beside one to three layout runs on the same machine.
 
 ## Building and testing
