@@ -185,8 +185,14 @@ spares on the A0 database and routes the 54 touched nets, on the ECO flow's
 pinned two threads. On the top, its detailed router's preparation (guides
 and pin access over the whole top) took about 70 minutes, and its first
 pass ended at 449 violations after another 66 minutes, against 95 on the
-A0 database. The B1 top's sign-off and release runs, and after them the
-hand-off views and the IR sum, had not run when this record was written.
+A0 database. The next passes went 100, 100 and 76, about eight minutes
+each, and the stage was still routing at 02:45, six hours and 40 minutes
+after the start. The B1 top's XOR, sign-off and release runs, and after
+them the hand-off views, had not run when this record was written, so
+``make signoff`` has not finished, and release 1.0 is not made. On the
+top, the ECO flow's two threads cost about three hours in this stage
+alone; the thread count is pinned so that the B1 layout repeats exactly,
+and a higher pinned count for the top is the next change to the schedule.
 
 5 Findings and next steps
 =========================
