@@ -94,6 +94,8 @@ wait
 # ---- Top sign-off, flat checks ---------------------------------------------
 # The top's runs take most of an hour each, so its plain and release runs,
 # and those of its B1 revision, run side by side, each in its own folder.
+# The hand-off views of both revisions are written beside them once the B1
+# top is built.
 # The plain runs write runs/signoff.csv (--record). The tile's release run
 # follows its plain run and reads the new figures; the top's starts beside
 # its plain run and reads the figures committed before it.
@@ -107,6 +109,7 @@ after top-layout top-release signoff_step "$STEPS/top-release.run" signoff/dmu.t
     after top-b1-synth top-b1-signoff b1_signoff_step dmu &
     after top-b1-synth top-b1-release signoff_step "$STEPS/top-b1-release.run" \
         signoff/dmu_b1.toml --release --out "$OUT/dmu_b1_release" &
+    after top-xor handoff make handoff &
     wait
 ) &
 (
@@ -118,7 +121,6 @@ after top-layout top-release signoff_step "$STEPS/top-release.run" signoff/dmu.t
     after top-layout top-scan make scan-shift LEVEL=dmu SCAN_DB=build/dmu/6_final.odb
 ) &
 wait
-step handoff make handoff
 # The IR sum reads both runs' reports whatever their verdicts, and fails by
 # itself where a report or its drop figures are missing
 step ir-sum make ir-sum

@@ -7,6 +7,13 @@ ECO_A0       ?= build
 ECO_OUT      ?= build/b1
 ECO_THREADS  ?= 2
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+
+# The change on each routed database runs at its level's own pinned count.
+# The top's router prepares 430,000 instances, which took 70 minutes on two
+# threads, so the top runs at the count of its A0 layout.
+ECO_THREADS_dmu_tile ?= $(ECO_THREADS)
+ECO_THREADS_dmu      ?= 12
+eco_openroad = openroad -no_init -no_splash -exit -threads $(ECO_THREADS_$(1))
 ECO_SOURCES  ?= build/b1/sources.stamp
 
 ECO_TCL      := flow/eco/eco.tcl flow/eco/cone.tcl flow/common/final.tcl flow/common/platform.tcl \
@@ -41,13 +48,13 @@ $(ECO_OUT)/%/1_synth.v: $(ECO_SOURCES) flow/common/synth.tcl flow/common/views.t
 # then fills the rows and writes the netlist and parasitics.
 define eco_run
 	@mkdir -p $(@D)/logs
-	LEVEL=$(1) BUILD_DIR=$(@D) THREADS=$(ECO_THREADS) ECO_START_DB=$(2) ECO_BLOCK_VIEWS=$(3) \
-	    $(ECO_OPENROAD) -log $(@D)/logs/6_eco.log flow/eco/eco.tcl > /dev/null \
+	LEVEL=$(1) BUILD_DIR=$(@D) THREADS=$(ECO_THREADS_$(1)) ECO_START_DB=$(2) ECO_BLOCK_VIEWS=$(3) \
+	    $(call eco_openroad,$(1)) -log $(@D)/logs/6_eco.log flow/eco/eco.tcl > /dev/null \
 	    || grep -q "^eco: database written" $(@D)/logs/6_eco.log \
 	    || (tail -20 $(@D)/logs/6_eco.log; exit 1)
 	@grep "^eco: .* nets to route\|DRT-0199\|^b1_start" $(@D)/logs/6_eco.log
-	LEVEL=$(1) BUILD_DIR=$(@D) THREADS=$(ECO_THREADS) \
-	    $(ECO_OPENROAD) -log $(@D)/logs/6_final.log flow/common/final.tcl > /dev/null \
+	LEVEL=$(1) BUILD_DIR=$(@D) THREADS=$(ECO_THREADS_$(1)) \
+	    $(call eco_openroad,$(1)) -log $(@D)/logs/6_final.log flow/common/final.tcl > /dev/null \
 	    || (tail -20 $(@D)/logs/6_final.log; exit 1)
 	@grep "^6_final:" $(@D)/logs/6_final.log
 endef
