@@ -58,7 +58,8 @@ signoff_step() {
     [ $status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
 }
 
-# A B1 level is signed off against its patched RTL's synthesis
+# A B1 level is signed off against its patched RTL's synthesis. The B1 top
+# also reads the B1 tile's views, which make eco-b1-tile writes.
 b1_signoff_step() {
     make eco-b1-synth && signoff_step "$STEPS/$1-b1-signoff.run" "signoff/$1_b1.toml" \
         --out "$OUT/$1_b1"
@@ -105,7 +106,7 @@ after top-layout top-release signoff_step "$STEPS/top-release.run" signoff/dmu.t
     --release --out "$OUT/dmu_release" &
 (
     after top-layout top-xor make xor-fault xor LEVEL=dmu
-    after top-xor top-b1-synth make eco-b1-synth
+    after top-xor top-b1-synth make eco-b1-synth eco-b1-tile
     after top-b1-synth top-b1-signoff b1_signoff_step dmu &
     after top-b1-synth top-b1-release signoff_step "$STEPS/top-b1-release.run" \
         signoff/dmu_b1.toml --release --out "$OUT/dmu_b1_release" &
