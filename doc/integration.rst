@@ -20,8 +20,10 @@ come with the views of section 9 for both levels.
 The tile now routes its signals on M1 to M5 only (section 7). Figures
 measured on the earlier tiles, routed up to M6, no longer apply and are not
 given here. Each measured figure names the run of Platypus-DMU runs that made
-it, and a table entry reads "no run yet" where no run of the present layer
-plan has measured the figure.
+it. The figures come from R24, one ``make signoff`` of both levels from a
+clean checkout, unless another run is named. A table entry reads "not
+measured" where that run did not measure the figure. In R24 the tile signs
+off at both revisions and the top does not (section 12).
 
 2 Clocks
 ========
@@ -46,16 +48,20 @@ of each clock, from its pin to the block's registers. The limits are 595 ps
 for ``clk`` and 714 ps for ``ctl_clk`` at the slow corner, with at most
 100 ps of skew per clock across both levels (Platypus-DMU specification,
 section 8.2). The ``ctl_clk`` sinks are built to the same insertion as the
-``clk`` sinks. The measured insertion is given below.
+``clk`` sinks. The insertion measured flat across both levels is given below.
 
 ===========  =======  ==============  ==============  ==============
 Clock        Corner   Earliest        Latest          Skew
 ===========  =======  ==============  ==============  ==============
-``clk``      slow     no run yet      no run yet      no run yet
-``clk``      fast     no run yet      no run yet      no run yet
-``ctl_clk``  slow     no run yet      no run yet      no run yet
-``ctl_clk``  fast     no run yet      no run yet      no run yet
+``clk``      slow     406.1 ps (R24)  522.1 ps (R24)  116.0 ps (R24)
+``clk``      fast     not measured    not measured    not measured
+``ctl_clk``  slow     412.1 ps (R24)  421.5 ps (R24)  9.4 ps (R24)
+``ctl_clk``  fast     not measured    not measured    not measured
 ===========  =======  ==============  ==============  ==============
+
+The flat timing measures insertion in the functional mode at the slow corner
+only, the corner of the limits, so no fast figures are given. The ``clk``
+skew misses its limit by 16.0 ps (section 12).
 
 The Liberty views carry the insertion inside their arcs. A clock-to-output
 arc starts at the clock pin, and a setup or hold arc ends there, so the chip
@@ -112,16 +118,26 @@ each output is loaded with 5 fF in the constraints. The resets have an input
 delay of 0 ps, their wire to the first synchronizer stage is bounded by one
 core period, and no hold check applies to them.
 
-The worst slack of each interface in the functional mode is given below.
+The worst slack of each interface in the functional mode, from the top's
+sign-off timing, is given below.
 
 ==============  ===================  ===================
 Interface       Setup, slow corner   Hold, fast corner
 ==============  ===================  ===================
-codes           no run yet           no run yet
-load            no run yet           no run yet
-rows            no run yet           no run yet
-AXI4-Lite       no run yet           no run yet
+codes           +57.5 ps (R24)       +22.6 ps (R24)
+load            +38.6 ps (R24)       +27.8 ps (R24)
+rows            -262.1 ps (R24)      +28.6 ps (R24)
+AXI4-Lite       +412.4 ps (R24)      +10.5 ps (R24)
+core scan       -104.7 ps (R24)      +23.1 ps (R24)
+control scan    +1,123.1 ps (R24)    +125.1 ps (R24)
 ==============  ===================  ===================
+
+The sign-off report gives the worst slack of each endpoint with the start of
+that path. Each figure is therefore the worst over the interface's output
+ports and over the registers whose worst path starts at one of its input
+ports. The rows miss runs from ``m_rows_tready`` to the output stage's read
+pointer, and the core scan miss from chain 4 of ``u_tile3`` to
+``scan_out[19]`` (section 12).
 
 5 Pins
 ======
@@ -190,9 +206,9 @@ budget. The measured drops are given below.
 ============  ============  ============
 Level         VDD           VSS
 ============  ============  ============
-``dmu_tile``  0.21% (R16)   0.44% (R16)
-``dmu``       no run yet    no run yet
-sum           no run yet    no run yet
+``dmu_tile``  0.20% (R24)   0.43% (R24)
+``dmu``       0.67% (R24)   0.57% (R24)
+sum           0.87% (R24)   1.00% (R24)
 ============  ============  ============
 
 7 Routing layers
@@ -217,14 +233,18 @@ Level         Signals   Supply pins  LEF blockage        Free over the level
 Over the block the chip routes on M8 and M9 only. Its M8 supply straps drop to
 the block's M7 straps through V7. The tracks that the tile leaves to the top
 on M6 and M7 are counted in Platypus-DMU specification, section 9.4. The
-number of the top's nets that cross the tiles on each layer is given below.
+number of the top's nets whose global route crosses a tile on each layer,
+more than 2 um inside its edges, is given below.
 
 =====  ===================
 Layer  Nets over the tiles
 =====  ===================
-M6     no run yet
-M7     no run yet
+M6     912 (R24)
+M7     not measured
 =====  ===================
+
+The count is taken on the routed top and covers the east to west layers
+only, so M7 is not measured.
 
 8 Scan and modes
 ================
@@ -243,9 +263,9 @@ below, where tile k holds lane k and bank k.
 Ports                                      Chain                      Clock        Flops
 =========================================  =========================  ===========  ====================
 ``scan_in[5k+i]``, ``scan_out[5k+i]``      chain i of ``u_tile<k>``,  ``clk``      782 each, 780 for
-                                           k = 0 to 3, i = 0 to 4                  i = 4 (R16)
-``scan_in[26:20]``, ``scan_out[26:20]``    the top's own flops        ``clk``      no run yet
-``scan_in[27]``, ``scan_out[27]``          the control block's flops  ``ctl_clk``  no run yet
+                                           k = 0 to 3, i = 0 to 4                  i = 4 (R24)
+``scan_in[26:20]``, ``scan_out[26:20]``    the top's own flops        ``clk``      704 each (R24)
+``scan_in[27]``, ``scan_out[27]``          the control block's flops  ``ctl_clk``  111 (R24)
 =========================================  =========================  ===========  ====================
 
 Chains 0 to 19 pass through the tiles, whose own chains 0 to 4 run between
@@ -360,30 +380,33 @@ in the runs records.
 12 Open items
 =============
 
-The items below are open at this issue of the notes.
+The tile signs off at A0 and B1 in Platypus-DMU runs, R24, and its B1
+layout differs from A0 on metal and via layers only. The top of R24 is not
+signed off. The items below are open at this issue of the notes.
 
-* The tile first routed clean on M1 to M5 in Platypus-DMU runs, R16, whose
-  final database leaves out the repair of the routed database, which
-  stopped on the router. No run of the top on that tile exists, so every
-  entry marked "no run yet" is missing. The routed top of R13 stands on the
-  tile views of R11's global route.
-* The top is not signed off. Its routed run on the present layer plan
-  (Platypus-DMU runs, R13), on the tile views of R11's global route, left
-  setup at -69.8 ps on the paths from the tiles' scan outputs to the
-  ``scan_out`` ports at the slow corner, hold at -1.2 ps at the fast corner
-  and 624 router violations.
-* The findings of the layer plan review (Platypus-DMU design review,
-  section 4) are open. Among them, the top's IR analysis has not been run
-  with its sources at the feed points of section 6.
-* The B1 layouts have not been built, so neither the B1 views nor the XOR of
-  B1 against A0 exist yet.
-* The hand-off views and the XOR have been run on a copy of the final tile
-  of R16, and at the top only on the routed top of R13 before its repair,
-  with the tile of R11 before detailed routing. For R16's tile,
+* The top keeps 95 router violations after the repair on the routed
+  database, all in one box of the east arm (x 184 to 188 um, y 152 to
+  160 um) among the packer's second-stage gates (R24).
+* The same box holds 5 DRC markers and 14 LVS shorts (R24).
+* The top's setup slack is -459.3 ps at the slow corner after the repair on
+  the routed database, because the repair's nets through the box are routed
+  again on detours (R24).
+* Flat across both levels, the hold slack is -4.7 ps at the fast corner and
+  the ``clk`` skew is 116.0 ps (R24).
+* The top has 220 slew and 7 capacitance misses at the slow corner, on the
+  nets that the repair routed again (R24).
+* In the functional mode at the slow corner, ``scan_out[19]`` misses its
+  port budget by 104.7 ps, and the path from ``m_rows_tready`` to the output
+  stage's read pointer misses by 262.1 ps (R24).
+* Findings of the layer plan review (Platypus-DMU design review, section 4)
+  are open. Among them, the top's IR analysis of R24 takes its supply along
+  the whole of its M7 pins, not at the feed points of section 6.
+* The B1 top was still being routed when R24 was recorded, so its XOR, its
+  sign-off runs and the hand-off views had not run.
+* The hand-off views have been written only on a copy of the final tile of
+  R16 and on the routed top of R13 before its repair. For R16's tile,
   ``make handoff-a0`` wrote the eleven views in 7 minutes. The LEF and the
   three Liberty views equal those of ``make views``, and the netlist, SPEF
   and SDC read back in OpenSTA give the routed timing of R16 exactly
   (functional setup +6.7 ps at the slow corner, hold -8.9 ps at the fast
-  corner). The XOR took 11 s on the tile and 13 s on the top, where a flat
-  XOR of every layer, which found the same differences, took 22 minutes.
-  Neither target has been run on a final top or on a B1 layout.
+  corner). The XOR took 7 s on the tile of R24 and 13 s on the top of R13.
