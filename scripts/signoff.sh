@@ -62,7 +62,7 @@ signoff_step() {
 # also reads the B1 tile's views, which make eco-b1-tile writes.
 b1_signoff_step() {
     make eco-b1-synth && signoff_step "$STEPS/$1-b1-signoff.run" "signoff/$1_b1.toml" \
-        --out "$OUT/$1_b1"
+        --record --out "$OUT/$1_b1"
 }
 
 tile_layout() {
@@ -97,9 +97,10 @@ wait
 # and those of its B1 revision, run side by side, each in its own folder.
 # The hand-off views of both revisions are written beside them once the B1
 # top is built.
-# The plain runs write runs/signoff.csv (--record). The tile's release run
-# follows its plain run and reads the new figures; the top's starts beside
-# its plain run and reads the figures committed before it.
+# The plain runs of both revisions write runs/signoff.csv (--record). The
+# tile's release runs follow their plain runs and read the new figures; the
+# top's start beside their plain runs and read the figures committed before
+# them.
 after top-layout top-signoff signoff_step "$STEPS/top-signoff.run" signoff/dmu.toml \
     --record --out "$OUT/dmu" &
 after top-layout top-release signoff_step "$STEPS/top-release.run" signoff/dmu.toml \
