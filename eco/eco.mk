@@ -71,10 +71,22 @@ define reset_x_b1_run
 	@grep "^reset-x" $(RESET_X_B1_BUILD)/$(1)/run.log | sed 's/^/b1 $(1): /' || true
 endef
 
-reset-x-b1: $(RESET_X_B1_RTL)
+define reset_x_b1_pass
+	@test "$$(cat $(RESET_X_B1_BUILD)/$(1)/status)" = 0 && grep -q "^reset-x: PASS" $(RESET_X_B1_BUILD)/$(1)/run.log \
+	    || (echo "reset-x-b1: FAIL on $(1), see $(RESET_X_B1_BUILD)/$(1)/run.log"; exit 1)
+endef
+
+# A gate-level run takes the B1 netlists of both levels, for example
+# NETLIST="build/b1/dmu/6_final.v build/b1/dmu_tile/6_final.v"
+reset-x-b1: $(RESET_X_B1_RTL) $(if $(NETLIST),$(CELL_MODELS))
 	$(call reset_x_b1_run,rtl,$(RESET_X_B1_RTL))
-	@test "$$(cat $(RESET_X_B1_BUILD)/rtl/status)" = 0 && grep -q "^reset-x: PASS" $(RESET_X_B1_BUILD)/rtl/run.log \
-	    || (echo "reset-x-b1: FAIL, see $(RESET_X_B1_BUILD)/rtl/run.log"; exit 1)
+	$(call reset_x_b1_pass,rtl)
+ifneq ($(NETLIST),)
+	$(call reset_x_b1_run,netlist,$(NETLIST) $(CELL_MODELS) $(MACRO_MODELS_B1))
+	$(call reset_x_b1_pass,netlist)
+else
+	@echo "reset-x-b1: RTL only, no NETLIST given"
+endif
 
 # A copy of B1 whose STATUS bit 8 has no control reset must fail, naming
 # s_axil_rdata[8]

@@ -85,6 +85,8 @@ after tile-layout top-layout make final views LEVEL=dmu THREADS="$TOP_THREADS" &
     after tile-layout tile-scan make scan-shift LEVEL=dmu_tile SCAN_DB=build/dmu_tile/6_final.odb
     after tile-layout tile-xor make xor-fault xor LEVEL=dmu_tile
     after tile-xor tile-b1-signoff b1_signoff_step dmu_tile
+    after tile-xor tile-b1-scan make scan-shift LEVEL=dmu_tile SCAN_DB=build/b1/dmu_tile/6_final.odb \
+        SCAN_BUILD=build/b1/dmu_tile/scan
     after tile-signoff tile-release signoff_step "$STEPS/tile-release.run" signoff/dmu_tile.toml \
         --release --out "$OUT/dmu_tile_release"
     after tile-b1-signoff tile-b1-release signoff_step "$STEPS/tile-b1-release.run" \
@@ -112,6 +114,9 @@ after top-layout top-release signoff_step "$STEPS/top-release.run" signoff/dmu.t
     after top-b1-synth top-b1-release signoff_step "$STEPS/top-b1-release.run" \
         signoff/dmu_b1.toml --release --out "$OUT/dmu_b1_release" &
     after top-xor handoff make handoff &
+    after top-b1-synth top-b1-scan make scan-shift LEVEL=dmu SCAN_DB=build/b1/dmu/6_final.odb \
+        TILE_SCAN_DB=build/b1/dmu_tile/6_final.odb SCAN_BUILD=build/b1/dmu/scan
+    after top-b1-synth reset-x-b1 make reset-x-b1 NETLIST="build/b1/dmu/6_final.v build/b1/dmu_tile/6_final.v"
     wait
 ) &
 (

@@ -110,7 +110,7 @@ endif
 
 # The level's most advanced placed database, whose chains are traced in its
 # own netlist and flushed with one pattern per chain
-SCAN_BUILD    := build/$(LEVEL)/scan
+SCAN_BUILD    ?= build/$(LEVEL)/scan
 SCAN_DB       ?= $(lastword $(wildcard build/$(LEVEL)/4_place.odb build/$(LEVEL)/5_cts.odb build/$(LEVEL)/6_1_grt.odb \
                      build/$(LEVEL)/6_route.odb build/$(LEVEL)/6_final.odb))
 SCAN_REPORT   := build/$(LEVEL)/reports/scan_chains.rpt
