@@ -474,8 +474,8 @@ review found.
        or not-empty flag through the grant (pointer, queue count, credit,
        offset table address and enable), and each must exceed the 190 ps
        estimated with the tile's gate delays and wire.
-     - slow-corner setup of the B1 tile database at its sign-off (open, the
-       database has no make target yet)
+     - slow-corner setup of the B1 tile database at its sign-off: +6.7 ps,
+       SIGNOFF PASS (runs record R27)
    * - E2
      - Section 12.1 stocks each cluster with inverters, NAND2, NOR2, AOI and
        OAI cells, while the tables of section 12.3 use OA21, AO21 and AO22,
@@ -488,8 +488,8 @@ review found.
        scan flops. At two OA21 a copy the arbiter's cluster needs two copies,
        and as the first cluster it holds six of the tile's 51.
      - spare-cell report of the tile's placement (``Spares: 10 clusters, 51
-       copies``), gate count of each change in the B1 databases (open, no
-       check yet)
+       copies``), gate count of each change in the B1 databases by the B1
+       sign-off goals: 12 cells a bank and 24 at the top (R27)
    * - E3
      - While another queue of its bank is full, a request in a queue below
        eight entries waits with no stated bound. At ``ROB_DEPTH`` 12 the
@@ -528,8 +528,10 @@ review found.
        largest lag of a ``clk`` sink behind a ``ctl_clk`` sink, 8 ps and the
        hold time), and change 2 counts a spare inverter pair for a hold
        repair on the clear.
-     - hold at both corners of the B1 top database at its sign-off (open,
-       the database has no make target yet)
+     - hold at both corners of the B1 top database at its sign-off: -0.55 ps
+       at the fast corner from ``u_control.write_word[0]`` into the delayed
+       clear's flop ``spare_8_sdfhx1_20`` (R26, R27), open. The inverter
+       pair has not been added to change 2.
    * - E5
      - Section 12.3 takes the two flops from the clusters beside the FIFO
        occupancy counter and beside the status register, whose logic runs on
@@ -543,8 +545,8 @@ review found.
        ``clk`` leaf chosen by the clock tree builder and lies on a ``clk``
        chain (top chains 20 to 26), as the flow places them, so no
        ``ctl_clk`` spare flop exists.
-     - scan chain report of each level's placement, crossings check of B1
-       at sign-off (open, B1 has no sign-off configuration yet)
+     - scan chain report of each level's placement, crossings check of the
+       B1 top at sign-off, which passes (R27)
    * - E6
      - In B1 the two flops stay on their ``clk`` chain, with scan input and
        scan enable as in A0. A scan shift at 100 MHz passes chain data
@@ -557,7 +559,8 @@ review found.
        until a control reset or a write of one. The scan shift simulation
        runs on the B1 netlists, whose chains pass through the two flops as
        in A0.
-     - ``make scan-shift`` on the B1 top netlist (open, no B1 netlist yet)
+     - ``make scan-shift`` on the B1 netlists of both levels, which flushes
+       every chain (R27's build)
    * - E7
      - The clear decode reads nine signals (six word bits, data bit 8, strobe
        bit 1 and ``write_ready``), and a tree of two-input gates over nine
@@ -570,7 +573,8 @@ review found.
        the A0 net used as the STATUS select. Both totals stay under 30, and
        two recipe copies hold the 13 NAND2 and NOR2 cells that change 2 then
        needs.
-     - gate count of change 2 in the B1 top database (open, no check yet)
+     - gate count of change 2 in the B1 top database: 21 gates and 3 flops
+       (R27)
    * - E8
      - A read of STATUS and a write of one to bit 8 are accepted at the same
        ``ctl_clk`` edge E. The clear acts at ``clk`` edge E-1 and the read
@@ -673,4 +677,6 @@ new flop into ``s_axil_rdata_reg[8]``                  fast    hold   55.8 ps
 The hold miss passes through the clear decode and is the case of E4, which
 stays open. No B1 netlist was simulated.
 
-Items E1 to E7 and E9 are open.
+The B1 top was later built on the routed top of R24 (R26) and again by
+``make signoff`` (R27). E4 stays open with a hold miss of 0.55 ps on the
+clear path. The other items are covered by the runs named in the table.

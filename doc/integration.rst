@@ -22,8 +22,11 @@ measured on the earlier tiles, routed up to M6, no longer apply and are not
 given here. Each measured figure names the run of Platypus-DMU runs that made
 it. The figures come from R24, one ``make signoff`` of both levels from a
 clean checkout, unless another run is named. A table entry reads "not
-measured" where that run did not measure the figure. In R24 the tile signs
-off at both revisions and the top does not (section 12).
+measured" where that run did not measure the figure. Release 1.0 is the
+later run R27 of the same kind, which repeated every figure of R24 at A0 and
+of R26 at the B1 top to the last digit, and the views of section 9 are
+R27's. The tile signs off at both revisions and the top does not
+(section 12).
 
 2 Clocks
 ========
@@ -287,6 +290,11 @@ folder also holds a ``SHA256SUMS`` list of its files. The source and output
 folders can be moved with ``HANDOFF_SOURCE_A0``, ``HANDOFF_SOURCE_B1`` and
 ``HANDOFF_DIR``.
 
+For release 1.0, ``make signoff`` (R27) wrote the eleven views of each
+level and revision in 23 minutes. The LEF views of A0 and B1 are the same
+file at both levels, as a metal-only change must leave them, and the GDS
+views differ on metal and via layers only (section 10).
+
 The views of each level are listed below, with ``<level>`` standing for
 ``dmu_tile`` or ``dmu``.
 
@@ -380,33 +388,34 @@ in the runs records.
 12 Open items
 =============
 
-The tile signs off at A0 and B1 in Platypus-DMU runs, R24, and its B1
-layout differs from A0 on metal and via layers only. The top of R24 is not
-signed off. The items below are open at this issue of the notes.
+The tile signs off at A0 and B1 in Platypus-DMU runs, R27, and the B1
+layouts of both levels differ from A0 on metal and via layers only. The top
+is not signed off at either revision. The items below are open at release
+1.0, with the figures of R27 (equal to R24's at A0 and R26's at B1).
 
-* The top keeps 95 router violations after the repair on the routed
+* The A0 top keeps 95 router violations after the repair on the routed
   database, all in one box of the east arm (x 184 to 188 um, y 152 to
-  160 um) among the packer's second-stage gates (R24).
-* The same box holds 5 DRC markers and 14 LVS shorts (R24).
-* The top's setup slack is -459.3 ps at the slow corner after the repair on
-  the routed database, because the repair's nets through the box are routed
-  again on detours (R24).
+  160 um) among the packer's second-stage gates. The same box holds 5 DRC
+  markers and 14 LVS shorts, VDD to a signal net among them. The B1 top,
+  whose change's detailed route ran over the whole die, keeps 3 router
+  violations and 1 LVS short there, with no DRC marker.
+* The top's setup slack is -459.3 ps at the slow corner (B1 -462.4 ps)
+  after the repair on the routed database. The repair's incremental global
+  route sends the nets that it changes around the centre cross's overflow,
+  so a wire buffer of the repair drives a net of several hundred
+  micrometres to a load 77 um away.
+* The top has 220 slew and 7 capacitance misses at the slow corner (B1 224
+  and 7), on the same rerouted nets.
 * Flat across both levels, the hold slack is -4.7 ps at the fast corner and
-  the ``clk`` skew is 116.0 ps (R24).
-* The top has 220 slew and 7 capacitance misses at the slow corner, on the
-  nets that the repair routed again (R24).
+  the ``clk`` skew is 116.0 ps.
 * In the functional mode at the slow corner, ``scan_out[19]`` misses its
   port budget by 104.7 ps, and the path from ``m_rows_tready`` to the output
-  stage's read pointer misses by 262.1 ps (R24).
+  stage's read pointer misses by 262.1 ps.
+* The B1 top misses hold by 0.55 ps at the fast corner on the path from
+  ``u_control.write_word[0]`` into ``spare_8_sdfhx1_20``, the flop that
+  holds the clear's first core cycle (Platypus-DMU design review, E4).
 * Findings of the layer plan review (Platypus-DMU design review, section 4)
-  are open. Among them, the top's IR analysis of R24 takes its supply along
-  the whole of its M7 pins, not at the feed points of section 6.
-* The B1 top was still being routed when R24 was recorded, so its XOR, its
-  sign-off runs and the hand-off views had not run.
-* The hand-off views have been written only on a copy of the final tile of
-  R16 and on the routed top of R13 before its repair. For R16's tile,
-  ``make handoff-a0`` wrote the eleven views in 7 minutes. The LEF and the
-  three Liberty views equal those of ``make views``, and the netlist, SPEF
-  and SDC read back in OpenSTA give the routed timing of R16 exactly
-  (functional setup +6.7 ps at the slow corner, hold -8.9 ps at the fast
-  corner). The XOR took 7 s on the tile of R24 and 13 s on the top of R13.
+  are open. Among them, the top's IR analysis takes its supply along the
+  whole of its M7 pins, not at the feed points of section 6.
+* The three SPEF files of each level are copies of one extraction, since
+  the platform's extraction rules hold one corner (section 9).

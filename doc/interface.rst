@@ -623,6 +623,9 @@ and a write of one register in one cycle. The flag follows the rules below.
    * - Core reset
      - None. FIFO_LEVEL returns to 0, so the bit keeps its value until
        firmware clears it.
+   * - Scan shift
+     - The bit holds whatever the chain shifted into its flop, and is
+       unknown to firmware until a control reset or a write of one.
 
 The clear needs ``s_axil_wstrb[1]`` because bit 8 lies in byte 1 and, as for
 CONTROL and BASE0 to BASE3, only the bytes whose strobe is set are written. A

@@ -80,6 +80,10 @@ R24     ``dmu``       global route         -85.9     -148      -65.4      1,394 
 R24     ``dmu``       detailed route, 7    -48.3     -         -51.9      1,394     177     82,455 (85%)
 R24     ``dmu``       final, sign-off      -459.3    -17,548   -2.0       1,394     95      82,516 (85%)
 R26     ``dmu``       B1 final, sign-off   -462.4    -         -0.6       1,394     3       82,516 (85%)
+R27     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0         0       9,905 (53%)
+R27     ``dmu_tile``  B1 final, sign-off   +6.7      0         +4.5       0         0       -
+R27     ``dmu``       final, sign-off      -459.3    -17,548   -2.0       1,394     95      82,516 (85%)
+R27     ``dmu``       B1 final, sign-off   -462.4    -         -0.6       1,394     3       82,516 (85%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -115,6 +119,7 @@ The records are:
 - R23, both levels rebuilt, the east arm padded (S8), and its spare clusters moved out (S8k) (``r23_top_padding_spare_keepout.rst``)
 - R24, ``make signoff`` from a clean checkout, with the release runs (``r24_clean_signoff.rst``)
 - R26, B1 top on the A0 top of R24, its sign-off and the hand-off views (``r26_b1_top_on_r24.rst``)
+- R27, ``make signoff`` from a clean checkout, release 1.0 (``r27_release_signoff.rst``)
 
 RTL freeze
 ==========

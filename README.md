@@ -29,30 +29,33 @@ integration notes in `doc/integration.rst`, and the run records in `runs/`.
 
 ## Status
 
-Platypus-DMU is **not signed off** as a whole, and release 1.0 has not been
-made. One `make signoff` from a clean checkout (runs record R24, commit
-`143d39f`) built both levels and both revisions from the repository:
+Release 1.0 is commit `fd89578` and its `make signoff` run R27 (runs
+record R27), from a fresh clone with an empty build folder and an empty
+HOME. It delivers revisions A0 and B1 of both levels with their hand-off
+views. Platypus-DMU is **not signed off**: the tile signs off at both
+revisions, and the top at neither.
 
-- The tile gives **SIGNOFF PASS** at A0 and at B1, with `--release` too, and
-  its B1 layout differs from A0 on metal and via layers only (XOR). Setup
-  +6.7 ps, hold +4.9 ps (B1 +4.5 ps), IR drop 0.43%, the figures of R17 and
-  R19 to the last digit.
-- The top does not sign off. Its routed and repaired database keeps 95
-  router violations, 5 DRC markers and 14 LVS shorts, all in one box of the
-  east arm (x 184 to 188 um, y 152 to 160 um) among the packer's
-  second-stage gates, and setup -459.3 ps on nets that the repair on the
-  routed database routed again on detours through that box. Its IR drop now
-  passes (0.67% on VDD, 0.57% on VSS). Every miss stands in
-  `signoff/pending` with its figure and cause.
-- That run's own top sign-off run failed on two rows of the pending list
-  that no longer applied (IR, which now passes, and the record, which
-  `--record` leaves unjudged) as well as on the open items. The list now
-  holds R24's figures, and the top's run repeated on the same build at
-  commit `e2e8c48` gives **SIGNOFF OPEN**: every miss is pending. The IR sum
-  on that build passes (0.87% on VDD, 1.00% on VSS, against 2%).
-- The B1 top was being built by that run's XOR step (the ECO flow's two
-  threads take hours at the top); its sign-off runs and the hand-off views
-  come after it, and release 1.0 waits for them.
+- The tile gives **SIGNOFF PASS** at A0 and at B1, with `--release` too.
+  Setup +6.7 ps, hold +4.9 ps (B1 +4.5 ps), IR drop 0.43%.
+- The top gives SIGNOFF OPEN at A0 and at B1: every miss stands in
+  `signoff/pending` with its figure and cause, and both release runs fail
+  on them. The open items are listed below.
+- B1 is a metal-only change at both levels: no cell added, moved or
+  resized, the clock tree and placement frozen, the layout proved equal to
+  the patched RTL. Change 1 uses 12 spare cells in each bank, and change 2
+  uses 24 at the top (21 gates and 3 flops). The XOR of B1 against A0
+  passes at both levels, with differences on 9 metal and via layers in the
+  tile and 13 at the top.
+- `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF
+  per corner and SDC per mode for each level and revision, in
+  `build/handoff/A0` and `build/handoff/B1`, each with a `SHA256SUMS` list.
+  `doc/integration.rst` tells chip integration how to use them.
+- R27 repeated R24 (A0) and R26 (B1 top) to the last digit. Of its 23
+  steps, 20 passed. The flat timing and the two release runs of the top
+  failed on the open items.
+- The B1 scan shift through every chain of both levels and the four-state
+  reset simulation of the B1 netlists were run on R27's build after it
+  ended and pass. `make signoff` runs them from the next commit on.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -80,7 +83,7 @@ Closed at this revision:
   wire on M6 in the tile's database, a missing whole-block blockage on M1 to
   M5 or any blockage on M6, and is seen to fail on a bad LEF
   (`tests/cases/abstract_m6_blocked.lef`). CI runs both.
-- The tile at A0 and B1 (R16, R17, R19, repeated in R24): it routes clean on
+- The tile at A0 and B1 (R16, R17, R19, repeated in R24 and R27): it routes clean on
   M1 to M5, its repair on the routed database routes clean again, and all
   four of its sign-off runs pass. B1's change 1 uses the tile's spares only:
   no cell added, moved or resized, the layout proved equal to the patched
@@ -98,13 +101,21 @@ Closed at this revision:
   moves only new and resized cells, and routes the changed nets again. A pin
   left without an access point (DRT-1231) gets its cell's nets routed again
   in a further attempt, with its cell padded at the top
-  (`flow/common/eco_run.sh`); in R24 the top's second attempt completed.
-- On the top of R24: the function group, equivalence with synthesis and
+  (`flow/common/eco_run.sh`); in R24 and R27 the top's second attempt
+  completed.
+- On the top of R27 (as in R24): the function group, equivalence with synthesis and
   RTL, structure, crossings, clocks and port skew, constraints, exceptions,
   placement, grid, IR drop, power and the tile's level check pass; scan
   shift through all 28 chains, the four-state reset simulation of both
   final netlists, the floorplan check and the design targets (SLVT 6.3%,
   spares 3.14% of cell area, no flop beyond 28.1 um of a cluster) pass.
+- On the B1 top of R27 (as in R26): the function group, equivalence with
+  the patched RTL, the frozen table, crossings, the goals (no cell added,
+  moved or resized, gate count of change 2), DRC and IR drop pass, and the
+  XOR passes. Its router violations (3) and LVS shorts (1) are fewer than
+  A0's, since its change's detailed route runs over the whole die.
+- The hand-off views of both revisions and levels (`make handoff`, R27),
+  with their timing views written one corner a session.
 
 Open at this revision. The table lists each miss with its best figure,
 the attempts made on it and what limits it (figures of R24 unless named).
@@ -133,38 +144,38 @@ not been made.
 
 The table compares the requirements' targets with the measured results.
 "Bench" is the sign-off command's bench check on the workload run; R01 to
-R24 are the records in `runs/`. Timing is at the slow corner with 5% derates
+R27 are the records in `runs/`. Timing is at the slow corner with 5% derates
 and 30 ps of setup uncertainty, and hold at the fast corner.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload (R24) |
-| Hit latency | at most 12 cycles | 12 | bench, workload (R24) |
-| Core clock | 943 ps | tile +6.7 ps, B1 tile +6.7 ps, both SIGNOFF PASS; top -48.3 ps routed before repair, -459.3 ps after it, flat -459.3 ps (R24) | sign-off, flat-timing |
-| Hold | 8 ps uncertainty | tile +4.9 ps, B1 tile +4.5 ps; top -51.9 ps before repair, -2.0 ps after it, flat -4.7 ps (R24) | sign-off, flat-timing |
-| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 104.7 ps at scan_out[19] in functional mode (R24) | sign-off |
-| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 406.1 to 522.1 ps, skew 116.0 ps (miss); ctl_clk 412.1 to 421.5 ps, skew 9.4 ps; port skew passes (R24) | flat-timing, sign-off |
-| Modes | func, shift at 100 MHz | tile passes both; top shift setup and slow hold pass, fast hold -2.0 ps (R24) | sign-off |
-| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R24) | flow, sign-off, design-targets |
-| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um | floorplan check, sign-off goals (R24) |
-| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI, R24 |
-| SLVT share | at most 32% of cells | tile 9.9%, top 6.3% (R24) | design-targets |
-| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.87% and 1.00% (R24) | sign-off, ir-sum |
-| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.14%, 28.1 um (R24) | design-targets |
-| Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R24) | sign-off |
-| Top cells | about 16,000 | 22,127 logic cells, 29,910 in all after repair (R24) | flow |
-| Top routing | no overflow, no violations | overflow 1,394; 177 router violations after seven passes, 95 after repair; 5 DRC markers, 14 LVS shorts (R24) | flow, sign-off |
+| Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload (R27) |
+| Hit latency | at most 12 cycles | 12 | bench, workload (R27) |
+| Core clock | 943 ps | tile +6.7 ps, B1 tile +6.7 ps, both SIGNOFF PASS; top -48.3 ps routed before repair, -459.3 ps after it, flat -459.3 ps; B1 top -462.4 ps (R27) | sign-off, flat-timing |
+| Hold | 8 ps uncertainty | tile +4.9 ps, B1 tile +4.5 ps; top -51.9 ps before repair, -2.0 ps after it, flat -4.7 ps; B1 top -0.55 ps (R27) | sign-off, flat-timing |
+| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 104.7 ps at scan_out[19] in functional mode (R27) | sign-off |
+| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 406.1 to 522.1 ps, skew 116.0 ps (miss); ctl_clk 412.1 to 421.5 ps, skew 9.4 ps; port skew passes (R27) | flat-timing, sign-off |
+| Modes | func, shift at 100 MHz | tile passes both; top shift setup and slow hold pass, fast hold -2.0 ps (R27) | sign-off |
+| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R27) | flow, sign-off, design-targets |
+| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um | floorplan check, sign-off goals (R27) |
+| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI, R27 |
+| SLVT share | at most 32% of cells | tile 9.9%, top 6.3% (R27) | design-targets |
+| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.87% and 1.00% (R27) | sign-off, ir-sum |
+| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.14%, 28.1 um (R27) | design-targets |
+| Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R27) | sign-off |
+| Top cells | about 16,000 | 22,127 logic cells, 29,910 in all after repair (R27) | flow |
+| Top routing | no overflow, no violations | overflow 1,394; 177 router violations after seven passes, 95 after repair; 5 DRC markers, 14 LVS shorts; B1 top 3 violations, no DRC marker, 1 LVS short (R27) | flow, sign-off |
 | B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 24 cells (21 gates, 3 flops) | eco-gates |
-| B1 respin | metal only, signed off | tile: no cell added, moved or resized, SIGNOFF PASS, XOR on metal and via only (R24); top: see Status | sign-off, xor |
+| B1 respin | metal only, signed off | no cell added, moved or resized at either level, XOR on metal and via only (9 layers in the tile, 13 at the top); tile SIGNOFF PASS, top SIGNOFF OPEN (R27) | sign-off, xor |
 
-Every figure in the table comes from R24, the `make signoff` run of commit
-`143d39f` in a fresh clone with an empty build folder, and from the top's
-sign-off run and IR sum repeated on its build at commit `e2e8c48`. Earlier
-figures stand in the
-records R01 to R23. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
+Every figure in the table comes from R27, the `make signoff` run of commit
+`fd89578` in a fresh clone with an empty build folder and an empty HOME,
+which repeated R24 and R26 to the last digit. Earlier figures stand in the
+records R01 to R26. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f` and `8e4882b` with an empty HOME: 15 steps in 18 to 39 minutes,
-each beside one to three layout runs on the same machine.
+`6ff46c4`, `143d39f`, `8e4882b` and `fd89578` with an empty HOME: 15 steps
+in 18 to 39 minutes, each beside one to three layout runs on the same
+machine.
 
 ## Building and testing
 
@@ -186,7 +197,7 @@ ends with a line of passed and failed steps.
 | `make b1-sources` | the B1 RTL, model and benches, the A0 sources with the patches of `eco/` |
 | `make eco-b1` | B1 at both levels: the patched RTL synthesized, and the spares rewired on each A0 routed database |
 | `make eco-gates` | the spare cells that each B1 change uses, under 30 |
-| `make reset-x-b1` | the four-state reset simulation of B1 |
+| `make reset-x-b1` | the four-state reset simulation of B1 on its RTL, and with `NETLIST` on its netlists |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of both levels, for A0 and B1, in `build/handoff` |
 | `make xor LEVEL=x` | XOR of a level's B1 layout against its A0 layout, failing on any layer other than metal and via |
 | `make xor-fault LEVEL=x` | the XOR on copies of A0 with a moved cell, which must fail, and an added wire, which must pass |
