@@ -84,6 +84,7 @@ R27     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0     
 R27     ``dmu_tile``  B1 final, sign-off   +6.7      0         +4.5       0         0       -
 R27     ``dmu``       final, sign-off      -459.3    -17,548   -2.0       1,394     95      82,516 (85%)
 R27     ``dmu``       B1 final, sign-off   -462.4    -         -0.6       1,394     3       82,516 (85%)
+R28     ``dmu``       final, guides        -38.0     -326      -2.0       1,394     749     -
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -120,6 +121,7 @@ The records are:
 - R24, ``make signoff`` from a clean checkout, with the release runs (``r24_clean_signoff.rst``)
 - R26, B1 top on the A0 top of R24, its sign-off and the hand-off views (``r26_b1_top_on_r24.rst``)
 - R27, ``make signoff`` from a clean checkout, release 1.0 (``r27_release_signoff.rst``)
+- R28, top repair trial with the detoured nets' guides replaced (``r28_top_detour_guides.rst``)
 
 RTL freeze
 ==========

@@ -13,3 +13,13 @@ set reroute_neighbours 0
 # attempt of about an hour (R20). A cell named by a stopped attempt is padded
 # in the next one, so that no new cell abuts it.
 set pad_access_cells 1
+
+# The incremental route took a wire buffer's net over 631.6 um for a load
+# 77 um away, round the centre cross's overflow, where the repair had
+# counted a straight wire (setup -459.3 ps after the repair against -48.3 ps
+# before it, R24). Given their pins' box as guide on every layer, such nets
+# took setup to -38.0 ps but left 749 router violations in the east arm's
+# box against 95 (runs record R28), so the guides are left as routed. The
+# span layers limit the box to M5 to M7, with M1 to M4 at the pins only.
+set replace_detour_guides 0
+set detour_span_layers    {M5 M6 M7}
