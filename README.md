@@ -174,7 +174,7 @@ Every figure in the table comes from R27, the `make signoff` run of commit
 which repeated R24 and R26 to the last digit. Earlier figures stand in the
 records R01 to R26. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f`, `8e4882b` and `fd89578` with an empty HOME: 15 steps
+`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2` and `88c6175` with an empty HOME: 15 steps
 in 18 to 39 minutes, each beside one to three layout runs on the same
 machine.
 
