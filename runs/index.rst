@@ -85,6 +85,7 @@ R27     ``dmu_tile``  B1 final, sign-off   +6.7      0         +4.5       0     
 R27     ``dmu``       final, sign-off      -459.3    -17,548   -2.0       1,394     95      82,516 (85%)
 R27     ``dmu``       B1 final, sign-off   -462.4    -         -0.6       1,394     3       82,516 (85%)
 R28     ``dmu``       final, guides        -38.0     -326      -2.0       1,394     749     -
+R28     ``dmu``       final, M5 to M7      -40.5     -362      -2.2       1,394     478     -
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The

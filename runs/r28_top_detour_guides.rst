@@ -76,7 +76,30 @@ fills the tracks.
 - Guides over the whole box on every layer move the cost into routing. The
   committed flow keeps the routed guides (the setting is off), so that
   ``make signoff`` still gives R27's top.
-- The next attempt gives the box on M5 to M7 only, with M1 to M4 at the pins
-  (``detour_span_layers``), so that the long runs stay above the packer's
-  layers. It was started on a copy of the same database and had not ended
-  when this record was written. No sign-off run was made on R28's database.
+- No sign-off run was made on either trial's database.
+
+4 Second trial: the box on M5 to M7 only
+========================================
+
+The second trial (commit ``88c6175`` with the setting switched on) gave
+the 165 detoured nets their pins' box on M5 to M7 only, and M1 to M4 over
+each pin's own box, two routing cells wider (``detour_span_layers``). It
+ran the repair step by hand on a copy of the same routed database, with the
+access pin of the first trial's stopped attempt listed from the start::
+
+    6_2_eco: 165 detoured nets given their pins' box as guide
+    [INFO DRT-0199]   Number of violations = 15676.
+    ...
+    [INFO DRT-0199]   Number of violations = 478.
+    6_final func slow: setup WNS -40.5 ps TNS -362.3 ps, hold WNS 5.8 ps TNS 0.0 ps
+    6_final func fast: setup WNS 113.9 ps TNS 0.0 ps, hold WNS -2.2 ps TNS -4.4 ps
+    6_final func slow: insertion 418.3 to 516.2 ps, spread 97.9 ps over 4931 registers
+
+Setup stayed near the first trial's (-40.5 ps), with 24 slew misses and no
+capacitance miss in OpenSTA, and the router's violations fell from 749 to
+478. Of them, 477 still lie in the squares at x 180 to 200 um and y 140 to
+180 um, against 95 without the trial. The pin windows of the nets whose
+pins stand in the box still load its lower layers. Keeping the repair's
+new cells and their nets out of that box, or routing the detoured nets
+before the rest of the changed nets, is the next attempt. The setting
+stays off.

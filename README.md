@@ -124,7 +124,7 @@ the attempts made on it and what limits it (figures of R24 unless named).
 |---|---|---|---|
 | Top router violations, DRC, LVS | 95 violations, 5 DRC markers, 14 LVS shorts after the repair (R24); the B1 top's reroute over the whole die leaves 3 and 1 short (R26) | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
 | Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
-| Top setup after the repair | -48.3 ps before the repair; -383.9 ps (R18) and -459.3 ps (R24) after it | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 ps, but 749 router violations) | the repair's incremental global route sends changed nets around the centre cross's overflow (the repair's wire buffer `wire11158` drives 631.6 um of wire, 449.7 um of it on M7, to a load 77 um away: 101.4 fF, 753 ps) |
+| Top setup after the repair | -48.3 ps before the repair; -383.9 ps (R18) and -459.3 ps (R24) after it | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box on every layer and on M5 to M7 alone (R28: -38.0 and -40.5 ps, but 749 and 478 router violations) | the repair's incremental global route sends changed nets around the centre cross's overflow (the repair's wire buffer `wire11158` drives 631.6 um of wire, 449.7 um of it on M7, to a load 77 um away: 101.4 fF, 753 ps) |
 | Top slew and capacitance | 220 slew and 7 capacitance misses (R24) | as for setup | the same detoured nets |
 | Flat hold | -4.7 ps (R24), from `u_tile2/request_entry_reg[3]` into the top's `queue_entry[23]` | 13 ps of hold margin in the top's repair (R20, R24) | the tile's fast view reads about 11 ps slower than its cells flat (R20) |
 | Flat clk skew | 92.2 ps in R18 meets 100 ps; 116.0 ps in R24 | none beyond the tree's own balancing (specification, clock tree) | the east arm's leaves grow by up to 57 ps through the repair's routing |
@@ -134,9 +134,9 @@ the attempts made on it and what limits it (figures of R24 unless named).
 The setup, slew, capacitance and skew misses share one cause, the repair's
 rerouting. Trial R28 confirmed it: with the detoured nets' guides replaced
 by their pins' box, setup after the repair was -38.0 ps and 23 slew misses
-remained, but the router left 749 violations in the east arm's box, so
-the committed flow keeps the routed guides. The box on M5 to M7 alone, with
-M1 to M4 at the pins, is the next attempt. The hold miss of the B1 top (-0.55 ps into its spare flop
+remained, but the router left 749 violations in the east arm's box (478
+with the box on M5 to M7 alone), so the committed flow keeps the routed
+guides. Keeping the repair's new cells out of that box is the next attempt. The hold miss of the B1 top (-0.55 ps into its spare flop
 `spare_8_sdfhx1_20`, R26) can be fixed with two spare inverters in series
 on that flop's input (26 cells against the limit of 30); the change has
 not been made.
