@@ -97,8 +97,8 @@ access pin of the first trial's stopped attempt listed from the start::
 
 Setup stayed near the first trial's (-40.5 ps), with 24 slew misses and no
 capacitance miss in OpenSTA, and the router's violations fell from 749 to
-478. Of them, 477 still lie in the squares at x 180 to 200 um and y 140 to
-180 um, against 95 without the trial. The pin windows of the nets whose
+478. Of them, 462 still lie in the squares at x 180 to 200 um and y 140 to
+180 um and 15 just east of them, against 95 in all without the trial. The pin windows of the nets whose
 pins stand in the box still load its lower layers. Keeping the repair's
 new cells and their nets out of that box, or routing the detoured nets
 before the rest of the changed nets, is the next attempt. The setting
