@@ -49,9 +49,9 @@ ROUTE_TCL     := $(OPENROAD_TCL) flow/$(LEVEL)/settings_route.tcl
 CTS_SCRIPT    := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/common/cts.tcl)
 CTS_IN        := $(CTS_TCL) $(SDC) $(BUILD)/4_place.odb $(CTS_SCRIPT) \
                  $(wildcard flow/$(LEVEL)/padding.tcl)
-GRT_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/5_cts.odb flow/common/route.tcl
-ROUTE_IN      := $(ROUTE_TCL) $(BUILD)/6_1_grt.odb flow/common/route.tcl
-ECO_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/6_route.odb flow/common/eco.tcl \
+GRT_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/5_cts.odb flow/common/route.tcl flow/common/guides.tcl
+ROUTE_IN      := $(ROUTE_TCL) $(BUILD)/6_1_grt.odb flow/common/route.tcl flow/common/guides.tcl
+ECO_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/6_route.odb flow/common/eco.tcl flow/common/guides.tcl \
                  flow/common/eco_run.sh $(wildcard flow/$(LEVEL)/settings_eco.tcl)
 FINAL_IN      := $(ROUTE_TCL) $(BUILD)/6_2_eco.odb flow/common/final.tcl
 

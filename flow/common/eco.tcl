@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/platform.tcl
+source flow/common/guides.tcl
 source flow/$level/settings_cts.tcl
 source flow/$level/settings_route.tcl
 
@@ -261,92 +262,20 @@ if {$eco_step eq "repair"} {
     # guide over its pins' box, two cells of the routing grid wider, on
     # every routing layer, and leave the detailed router to find the way.
     if {$replace_detour_guides} {
-        set tech   [ord::get_db_tech]
         set dbu    [$block getDbUnitsPerMicron]
-        set grid_x [[$block getGCellGrid] getGridX]
-        set widen  [expr {2 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-        set die    [$block getDieArea]
-        set layers [list [$tech findLayer M1]]
-        set inside 0
-        foreach layer [$tech getLayers] {
-            if {[$layer getType] ne "ROUTING"} {
-                continue
-            }
-            if {[$layer getName] eq $min_routing_layer} {
-                set inside 1
-            }
-            if {$inside} {
-                lappend layers $layer
-            }
-            if {[$layer getName] eq $max_routing_layer} {
-                break
-            }
-        }
-
+        set layers [guide_layers $min_routing_layer $max_routing_layer]
         set detoured {}
         foreach net $changed_nets {
-            if {[$net getSigType] ne "SIGNAL"} {
+            if {[$net getSigType] ne "SIGNAL" || [llength [pin_boxes $net]] < 2} {
                 continue
             }
-            set guide_length 0
-            foreach guide [$net getGuides] {
-                if {[[$guide getLayer] getName] eq [[$guide getViaLayer] getName]} {
-                    set box [$guide getBox]
-                    incr guide_length [expr {max([$box dx], [$box dy])}]
-                }
-            }
-            set boxes {}
-            foreach iterm [$net getITerms] {
-                lappend boxes [$iterm getBBox]
-            }
-            foreach bterm [$net getBTerms] {
-                lappend boxes [$bterm getBBox]
-            }
-            if {[llength $boxes] < 2} {
+            set length [guide_length $net]
+            set span   [pin_span $net]
+            if {$length <= 2 * $span + 20 * $dbu} {
                 continue
             }
-            set x_min [[lindex $boxes 0] xMin]
-            set y_min [[lindex $boxes 0] yMin]
-            set x_max [[lindex $boxes 0] xMax]
-            set y_max [[lindex $boxes 0] yMax]
-            foreach box $boxes {
-                set x_min [expr {min($x_min, [$box xMin])}]
-                set y_min [expr {min($y_min, [$box yMin])}]
-                set x_max [expr {max($x_max, [$box xMax])}]
-                set y_max [expr {max($y_max, [$box yMax])}]
-            }
-            set span [expr {$x_max - $x_min + $y_max - $y_min}]
-            if {$guide_length <= 2 * $span + 20 * $dbu} {
-                continue
-            }
-            lappend detoured [list [$net getName] [expr {double($guide_length) / $dbu}] [expr {double($span) / $dbu}]]
-
-            set area [odb::new_Rect [expr {max([$die xMin], $x_min - $widen)}] [expr {max([$die yMin], $y_min - $widen)}] \
-                          [expr {min([$die xMax], $x_max + $widen)}] [expr {min([$die yMax], $y_max + $widen)}]]
-            # Layers outside detour_span_layers get the box of each pin
-            # alone, so that the net crosses the area on the upper layers
-            set windows {}
-            foreach box $boxes {
-                lappend windows [odb::new_Rect [expr {[$box xMin] - $widen}] [expr {[$box yMin] - $widen}] \
-                                     [expr {[$box xMax] + $widen}] [expr {[$box yMax] + $widen}]]
-            }
-            $net clearGuides
-            foreach layer $layers next [lrange $layers 1 end] {
-                if {$detour_span_layers eq {} || [$layer getName] in $detour_span_layers} {
-                    set shapes [list $area]
-                } else {
-                    set shapes $windows
-                }
-                foreach shape $shapes {
-                    set guide [odb::dbGuide_create $net $layer $layer $shape 0]
-                    if {$layer eq [lindex $layers 0]} {
-                        $guide setIsConnectedToTerm 1
-                    }
-                    if {$next ne ""} {
-                        odb::dbGuide_create $net $layer $next $shape 0
-                    }
-                }
-            }
+            lappend detoured [list [$net getName] [expr {double($length) / $dbu}] [expr {double($span) / $dbu}]]
+            replace_with_box_guides $net $layers $detour_span_layers
         }
         puts "6_2_eco: [llength $detoured] detoured nets given their pins' box as guide"
         foreach entry [lrange [lsort -real -decreasing -index 1 $detoured] 0 9] {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/platform.tcl
+source flow/common/guides.tcl
 source flow/$level/settings_cts.tcl
 source flow/$level/settings_route.tcl
 
@@ -40,6 +41,50 @@ if {$route_step eq "global"} {
     global_route \
         -congestion_report_file $build_dir/reports/6_1_grt.congestion.rpt \
         -verbose {*}$congestion_args
+
+    # Detoured clock nets
+    # Over the overflow the global router detours clock nets like any other,
+    # where the tree was balanced on straight wires. A level may give each
+    # clock net that drives no register, and whose guides exceed its pins'
+    # span by the ratio and length set, its pins' box as guide on the clock
+    # layers or on the layers that it names, with the other layers at the
+    # pins only. The detailed router then routes it straight, and the global
+    # route's own estimates below still show the detour.
+    if {[info exists clock_guide_ratio]} {
+        set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+        set layers [guide_layers $min_routing_layer $max_routing_layer]
+        if {[info exists clock_guide_layers]} {
+            set clock_layers $clock_guide_layers
+        } else {
+            set clock_layers [lmap layer [lrange [guide_layers $min_clock_routing_layer $max_routing_layer] 1 end] {
+                $layer getName
+            }]
+        }
+        set straightened {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [pin_boxes $net]] < 2} {
+                continue
+            }
+            set drives_register 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^S?DFF|^SDF|^ICG} [[[$iterm getInst] getMaster] getName]]} {
+                    set drives_register 1
+                    break
+                }
+            }
+            set length [guide_length $net]
+            set span   [pin_span $net]
+            if {$drives_register || $length <= $clock_guide_ratio * $span + $clock_guide_slack_um * $dbu} {
+                continue
+            }
+            lappend straightened [list [$net getName] [expr {double($length) / $dbu}] [expr {double($span) / $dbu}]]
+            replace_with_box_guides $net $layers $clock_layers
+        }
+        puts "6_1_grt: [llength $straightened] detoured clock nets given their pins' box as guide on [join $clock_layers {, }]"
+        foreach entry [lsort -real -decreasing -index 1 $straightened] {
+            puts [format "6_1_grt: clock detour %s guide %.1f um, pins' span %.1f um" {*}$entry]
+        }
+    }
     estimate_parasitics -global_routing
 
     # Setup is judged in functional mode, since with the scan enable free its

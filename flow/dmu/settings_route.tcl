@@ -22,6 +22,24 @@ set routing_adjustments {
     M7  0.10
 }
 
+# Detoured clock nets
+# Over the centre cross's overflow the global route took the east arm's
+# trunk net (clknet_arm_east) over 232.6 um of guides for pins 72.0 um
+# apart, and two levels of the east arm's tree some 45 um round. Routed so,
+# the east arm's registers read 71 ps later at the fast corner than the tree
+# had balanced them, against 10 ps on the west arm; hold after routing fell
+# to -51.9 ps on paths into the east arm, whose 701 hold buffers the repair
+# on the routed database then placed and routed round the same overflow
+# (runs record R29). Clock nets that drive no register and whose guides are
+# longer than 1.5 times their pins' span and 10 um get their pins' box.
+# On M4 to M7 the router took the east arm's trunk straight along M4
+# through the east arm's box, whose M2 to M4 the packer's second stage
+# already fills, so the box's span is M5 to M7, where the trunk runs east
+# on M6 above the cells.
+set clock_guide_ratio          1.5
+set clock_guide_slack_um       10
+set clock_guide_layers         {M5 M6 M7}
+
 # The overflow left at the east arm's centre end after three placement and
 # route trials (runs record R12) is handed to the detailed router.
 set allow_congestion           1
