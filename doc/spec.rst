@@ -893,7 +893,7 @@ net, and the scan chain still reads the not-empty flops.
      - ~not_empty[j]
      - ``b1_kept_j``
 
-Change 2 takes 21 gates and three flops. Each is the free spare of its kind
+Change 2 takes 23 gates and three flops. Each is the free spare of its kind
 nearest to the logic it joins, so they come from the clusters beside the FIFO
 level register and the read data register (clusters 0 and 1 of the top) and
 from those nearest the control register file's write registers. In the table
@@ -952,6 +952,11 @@ synchronized control reset and ``read_accept`` is the A0 net that carries
      - 1
      - ``b1_clear_not_a``, ``b1_clear_not_b``
      - ``high_clear``
+   * - ``b1_clear_late_n``, ``b1_clear_late``
+     - INV
+     - 2
+     - ``b1_clear``, ``b1_clear_late_n``
+     - ``high_clear``, later by two inverters
    * - ``b1_high_drop``
      - AO21
      - 1
@@ -1007,7 +1012,7 @@ synchronized control reset and ``read_accept`` is the A0 net that carries
    * - ~high_clear_seen
      - SDFH
      - 1
-     - D ``b1_clear``
+     - D ``b1_clear_late``
      - the clear, one ``clk`` cycle later
    * - ~fifo_high
      - SDFH
@@ -1092,7 +1097,10 @@ accepted read of STATUS, so the spare logic ORs the value into its input
 while such a read is accepted. The three flops are on the ``clk`` tree. The
 clear and the control reset reach them from ``ctl_clk`` registers within one
 ``clk`` period, as the core values reach the read path in the other
-direction.
+direction. The clear must also arrive no earlier than the hold time after the
+latest of those flops' ``clk`` leaves, which can lag the control register
+file's ``ctl_clk`` leaves, so ``high_clear_seen`` takes it through two
+spare inverters.
 
 The B1 testbenches are the A0 benches with the patches applied. The
 top-level bench models STATUS bit 8 from the rows it holds and checks every

@@ -75,7 +75,13 @@ spare_gate NOR2x1  b1_clear        [list A b1_clear_not_a B b1_clear_not_b]
 
 # Both are spare flops on the core clock. A clear acts only where the
 # delayed copy is still low, which is the first clk cycle of its strobe.
-set seen_inst [spare_flop b1_clear b1_clear]
+# The delayed copy takes the clear through a spare inverter pair, since the
+# clear leaves ctl_clk registers and its flop's clk leaf can lag their
+# leaves by more than the decode's delay: without the pair the B1 top missed
+# hold there by 0.55 ps at the fast corner (runs record R26).
+spare_gate INVx1 b1_clear_late_n [list A b1_clear]
+spare_gate INVx1 b1_clear_late   [list A b1_clear_late_n]
+set seen_inst [spare_flop b1_clear_late b1_clear]
 set seen_net  [[[$seen_inst findITerm QN] getNet] getName]
 set high_inst [spare_flop b1_high_next [concat $level_net b1_clear]]
 set high_net  [[[$high_inst findITerm QN] getNet] getName]
