@@ -489,7 +489,8 @@ review found.
        and as the first cluster it holds six of the tile's 51.
      - spare-cell report of the tile's placement (``Spares: 10 clusters, 51
        copies``), gate count of each change in the B1 databases by the B1
-       sign-off goals: 12 cells a bank and 24 at the top (R27)
+       sign-off goals: 12 cells a bank and 24 at the top (R27), 26 at the
+       top with the inverter pair of E4 (R29)
    * - E3
      - While another queue of its bank is full, a request in a queue below
        eight entries waits with no stated bound. At ``ROB_DEPTH`` 12 the
@@ -530,8 +531,11 @@ review found.
        repair on the clear.
      - hold at both corners of the B1 top database at its sign-off: -0.55 ps
        at the fast corner from ``u_control.write_word[0]`` into the delayed
-       clear's flop ``spare_8_sdfhx1_20`` (R26, R27), open. The inverter
-       pair has not been added to change 2.
+       clear's flop ``spare_8_sdfhx1_20`` without the pair (R26, R27). With
+       the inverter pair in change 2 (23 gates and three flops) the B1 top
+       of R29 has no hold miss at the delayed clear's flop
+       (``spare_8_sdfhx1_21``), whose path the flow's own timing reads at
+       +3.1 ps; its sign-off run's hold misses are A0's.
    * - E5
      - Section 12.3 takes the two flops from the clusters beside the FIFO
        occupancy counter and beside the status register, whose logic runs on
@@ -574,7 +578,7 @@ review found.
        two recipe copies hold the 13 NAND2 and NOR2 cells that change 2 then
        needs.
      - gate count of change 2 in the B1 top database: 21 gates and 3 flops
-       (R27)
+       (R27); 23 gates and 3 flops with the inverter pair of E4 (R29)
    * - E8
      - A read of STATUS and a write of one to bit 8 are accepted at the same
        ``ctl_clk`` edge E. The clear acts at ``clk`` edge E-1 and the read
@@ -678,5 +682,7 @@ The hold miss passes through the clear decode and is the case of E4, which
 stays open. No B1 netlist was simulated.
 
 The B1 top was later built on the routed top of R24 (R26) and again by
-``make signoff`` (R27). E4 stays open with a hold miss of 0.55 ps on the
-clear path. The other items are covered by the runs named in the table.
+``make signoff`` (R27), with a hold miss of 0.55 ps on the clear path. Change
+2 then took the spare inverter pair that E4 counts, and the B1 top built on
+the A0 top of R29 has no miss on that path. The other items are covered by
+the runs named in the table.

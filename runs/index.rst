@@ -123,6 +123,7 @@ The records are:
 - R26, B1 top on the A0 top of R24, its sign-off and the hand-off views (``r26_b1_top_on_r24.rst``)
 - R27, ``make signoff`` from a clean checkout, release 1.0 (``r27_release_signoff.rst``)
 - R28, top repair trial with the detoured nets' guides replaced (``r28_top_detour_guides.rst``)
+- R29, top with its detoured clock nets routed straight, with trials R29a to R29e, its sign-off runs, and the B1 top with change 2's inverter pair (``r29_top_clock_guides.rst``)
 
 RTL freeze
 ==========

@@ -11,8 +11,9 @@ crossbars, packer, output FIFO, load path and AXI4-Lite registers.
 
 ![Routed top level: four tiles, the centre cross and the FIFO column on the east edge](doc/images/dmu_routed.png)
 
-The picture shows the routed top of runs record R24, tiles included, drawn
-by `make layout-picture` (`scripts/layout_picture.py`). The top routes east
+The picture shows the routed top of runs record R29 (commit `67749bb`),
+tiles included, drawn by `make layout-picture`
+(`scripts/layout_picture.py`). The top routes east
 to west over the tiles on M6 and north to south on M7, which covers most of
 the picture.
 
@@ -43,7 +44,8 @@ revisions, and the top at neither.
 - B1 is a metal-only change at both levels: no cell added, moved or
   resized, the clock tree and placement frozen, the layout proved equal to
   the patched RTL. Change 1 uses 12 spare cells in each bank, and change 2
-  uses 24 at the top (21 gates and 3 flops). The XOR of B1 against A0
+  uses 24 at the top (21 gates and 3 flops; 26 since R29, with the
+  inverter pair of review item E4). The XOR of B1 against A0
   passes at both levels, with differences on 9 metal and via layers in the
   tile and 13 at the top.
 - `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF
@@ -56,6 +58,25 @@ revisions, and the top at neither.
 - The B1 scan shift through every chain of both levels and the four-state
   reset simulation of the B1 netlists were run on R27's build after it
   ended and pass. `make signoff` runs them from the next commit on.
+
+Since release 1.0 (runs record R29, commit `67749bb`): the top's global
+route had sent the east arm's clock trunk round the centre cross's
+overflow (185.5 um of wire for pins 72.0 um apart), so the east arm's
+registers read about 70 ps late after routing, hold after routing fell to
+-51.9 ps, and the repair's 701 hold buffers were routed round the same
+overflow. Detoured clock nets now get their pins' box as guide on M5 to M7
+and run straight on M6. On R27's clock tree, rebuilt from global route, the
+top's sign-off run gives setup -106.9 ps (R27: -459.3 ps), 102 slew misses
+(220), hold -4.2 ps (-2.0 ps), 125 router violations (95), 10 DRC markers
+(5) and 20 LVS shorts (14), still SIGNOFF OPEN; flat clk skew is 66.6 ps
+and meets 100 ps (116.0 ps), while flat hold reads -15.6 ps (-4.7 ps).
+Change 2 of B1 now takes the clear into its delayed flop through two spare
+inverters (review item E4, 26 cells): the B1 top built on R29's top has
+no hold miss left at that flop, passes its XOR, frozen table, equivalence
+and goals, and is SIGNOFF OPEN on A0's items. R29 is not a `make signoff` from a clean
+checkout: its top was built from global route on a copy of R27's build,
+whose earlier stages the same commit repeats, and its figures are listed
+below beside R27's. Release 1.0 remains commit `fd89578`.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -91,7 +112,7 @@ Closed at this revision:
   (`make tile-picture`).
 - Respin B1 in RTL: the two changes as patches in `eco/`, their gate-level
   design from the spare cells (specification section 12.2, 12 cells per bank
-  and 24 at the top by `scripts/eco_gates.py`), the B1 benches (all A0 runs
+  and 26 at the top by `scripts/eco_gates.py` since R29), the B1 benches (all A0 runs
   plus the runs of changes 1 and 2), the four-state reset simulation of B1,
   the B1 sign-off configurations with a `[frozen]` table, the ECO stage of
   both levels (`flow/eco/`), the layout XOR (`scripts/xor_gds.py`) and the
@@ -118,28 +139,29 @@ Closed at this revision:
   with their timing views written one corner a session.
 
 Open at this revision. The table lists each miss with its best figure,
-the attempts made on it and what limits it (figures of R24 unless named).
+the attempts made on it and what limits it (figures of R29 unless named;
+R29's top was built from global route on R27's clock tree).
 
 | Miss | Best figure | Attempts | What limits it |
 |---|---|---|---|
-| Top router violations, DRC, LVS | 95 violations, 5 DRC markers, 14 LVS shorts after the repair (R24); the B1 top's reroute over the whole die leaves 3 and 1 short (R26) | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
+| Top router violations, DRC, LVS | 95 violations, 5 DRC markers, 14 LVS shorts after the repair (R24, R27); 125, 10 and 20 in R29; the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26), and 69, 5 and 14 on R29's top | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
 | Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
-| Top setup after the repair | -48.3 ps before the repair; -383.9 ps (R18) and -459.3 ps (R24) after it | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box on every layer and on M5 to M7 alone (R28: -38.0 and -40.5 ps, but 749 and 478 router violations) | the repair's incremental global route sends changed nets around the centre cross's overflow (the repair's wire buffer `wire11158` drives 631.6 um of wire, 449.7 um of it on M7, to a load 77 um away: 101.4 fF, 753 ps) |
-| Top slew and capacitance | 220 slew and 7 capacitance misses (R24) | as for setup | the same detoured nets |
-| Flat hold | -4.7 ps (R24), from `u_tile2/request_entry_reg[3]` into the top's `queue_entry[23]` | 13 ps of hold margin in the top's repair (R20, R24) | the tile's fast view reads about 11 ps slower than its cells flat (R20) |
-| Flat clk skew | 92.2 ps in R18 meets 100 ps; 116.0 ps in R24 | none beyond the tree's own balancing (specification, clock tree) | the east arm's leaves grow by up to 57 ps through the repair's routing |
-| `scan_out[19]` in the functional mode | -104.7 ps against its port budget | none | the tile's last chain flop drives its scan output through 558 ps into about 40 fF (R13) |
-| `m_rows_tready` to the output stage's read pointer | -262.1 ps slow, -106.1 ps fast (R24) | none | not read in detail; its 35 loads lie in the east arm beside the detoured nets |
+| Top setup after the repair | -32.4 ps before the repair and -106.9 ps after it (R29); -459.3 ps after it in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11190` drives 78.4 fF of detoured wire into `row_data[460]`) |
+| Top slew and capacitance | 102 slew misses up to 0.891 ns and one capacitance miss (R29); 21 in trial R29c | as for setup | the same detoured nets |
+| Top hold | -4.2 ps at 73 endpoints, from `u_tile1/head_value[50]` into the north-east head buffer (R29); -2.0 ps at one endpoint in R27 | a repair margin of 13 ps (R20), 3 ps (R24, R29) | the repair's own estimate ends at +3.0 ps, and its changed nets carry no parasitics in that session (EST-0027) |
+| Flat hold | -15.6 ps (R29); -4.7 ps (R24, R27) | 13 ps of hold margin in the top's repair (R20, R24) | the tile's fast view reads about 11 ps slower than its cells flat (R20); with its clock net straight since R29 the tiles' clock no longer arrives late |
+| `scan_out[19]` in the functional mode | -8.4 ps against its port budget (R29); -104.7 ps in R27 | detoured clock nets routed straight (R29) | the tile's scan-out arc (348 ps at the typical corner in R27, the tile's last chain flop driving its pin); R29's slow path was not read in detail |
+| `m_rows_tready` to the output stage's read pointer | -78.6 ps slow by the final stage's report, -3.0 ps typical by sign-off (R29); -262.1 ps slow in R24 | detoured clock nets routed straight (R29) | the placement buffer `place5542` drives net `net5539`, which the global route took over 253.6 um (148.0 um on M7) for pins 130 um apart, in R27 and R29 alike |
 
-The setup, slew, capacitance and skew misses share one cause, the repair's
-rerouting. Trial R28 confirmed it: with the detoured nets' guides replaced
-by their pins' box, setup after the repair was -38.0 ps and 23 slew misses
-remained, but the router left 749 violations in the east arm's box (478
-with the box on M5 to M7 alone), so the committed flow keeps the routed
-guides. Keeping the repair's new cells out of that box is the next attempt. The hold miss of the B1 top (-0.55 ps into its spare flop
-`spare_8_sdfhx1_20`, R26) can be fixed with two spare inverters in series
-on that flop's input (26 cells against the limit of 30); the change has
-not been made.
+Flat clk skew, 116.0 ps in R27, is 66.6 ps in R29 and meets its 100 ps
+target. The setup, slew and capacitance misses share one cause, the
+repair's rerouting. Trial R29c confirmed it again: with the repair's
+detoured nets given their pins' box, setup after the repair was -5.4 ps and
+21 slew misses remained, but the router left 410 violations in the east
+arm's box, so the committed flow keeps the routed guides. The B1 top's hold
+miss of 0.55 ps into its delayed-clear flop (R26, R27) is answered by two
+spare inverters in change 2 (26 cells); see R29 for the B1 top built with
+them.
 
 ## Targets and results
 
@@ -166,16 +188,18 @@ and 30 ps of setup uncertainty, and hold at the fast corner.
 | Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R27) | sign-off |
 | Top cells | about 16,000 | 22,127 logic cells, 29,910 in all after repair (R27) | flow |
 | Top routing | no overflow, no violations | overflow 1,394; 177 router violations after seven passes, 95 after repair; 5 DRC markers, 14 LVS shorts; B1 top 3 violations, no DRC marker, 1 LVS short (R27) | flow, sign-off |
-| B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 24 cells (21 gates, 3 flops) | eco-gates |
+| B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 24 cells (21 gates, 3 flops); 26 cells (23 gates, 3 flops) in R29 | eco-gates |
 | B1 respin | metal only, signed off | no cell added, moved or resized at either level, XOR on metal and via only (9 layers in the tile, 13 at the top); tile SIGNOFF PASS, top SIGNOFF OPEN (R27) | sign-off, xor |
 
 Every figure in the table comes from R27, the `make signoff` run of commit
 `fd89578` in a fresh clone with an empty build folder and an empty HOME,
 which repeated R24 and R26 to the last digit. Earlier figures stand in the
-records R01 to R26. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
+records R01 to R26. The top's figures of the later flow (R29, commit
+`67749bb`) are given under Status and in the open items above; the
+hand-off views and `doc/integration.rst` are those of release 1.0. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2` and `88c6175` with an empty HOME: 15 steps
-in 18 to 39 minutes, each beside one to three layout runs on the same
+`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175` and `67749bb` with an empty HOME: 15 steps
+in 15 to 39 minutes, each beside one to three layout or sign-off runs on the same
 machine.
 
 ## Building and testing
