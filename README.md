@@ -198,8 +198,8 @@ records R01 to R26. The top's figures of the later flow (R29, commit
 `67749bb`) are given under Status and in the open items above; the
 hand-off views and `doc/integration.rst` are those of release 1.0. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175` and `67749bb` with an empty HOME: 15 steps
-in 15 to 39 minutes, each beside one to three layout or sign-off runs on the same
+`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb` and `62d4eb9` with an empty HOME: 15 steps
+in 14 to 39 minutes, each beside one to three layout or sign-off runs on the same
 machine.
 
 ## Building and testing
