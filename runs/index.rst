@@ -86,6 +86,12 @@ R27     ``dmu``       final, sign-off      -459.3    -17,548   -2.0       1,394 
 R27     ``dmu``       B1 final, sign-off   -462.4    -         -0.6       1,394     3       82,516 (85%)
 R28     ``dmu``       final, guides        -38.0     -326      -2.0       1,394     749     -
 R28     ``dmu``       final, M5 to M7      -40.5     -362      -2.2       1,394     478     -
+R29     ``dmu``       final, sign-off      -106.9    -658      -4.2       1,394     125     82,473 (85%)
+R29     ``dmu``       B1 final, sign-off   -106.9    -         -4.2       1,394     69      82,473 (85%)
+R30     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0         0       9,905 (53%)
+R30     ``dmu_tile``  B1 final, sign-off   +6.7      0         +4.5       0         0       -
+R30     ``dmu``       final, sign-off      -106.9    -658      -4.2       1,394     125     82,473 (85%)
+R30     ``dmu``       B1 final, sign-off   -106.9    -         -4.2       1,394     69      82,473 (85%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -124,6 +130,7 @@ The records are:
 - R27, ``make signoff`` from a clean checkout, release 1.0 (``r27_release_signoff.rst``)
 - R28, top repair trial with the detoured nets' guides replaced (``r28_top_detour_guides.rst``)
 - R29, top with its detoured clock nets routed straight, with trials R29a to R29e, its sign-off runs, and the B1 top with change 2's inverter pair (``r29_top_clock_guides.rst``)
+- R30, ``make signoff`` from a clean checkout with the top's clock guides, which repeated R29 (``r30_clean_signoff.rst``)
 
 RTL freeze
 ==========

@@ -12,6 +12,7 @@ crossbars, packer, output FIFO, load path and AXI4-Lite registers.
 ![Routed top level: four tiles, the centre cross and the FIFO column on the east edge](doc/images/dmu_routed.png)
 
 The picture shows the routed top of runs record R29 (commit `67749bb`),
+which R30 repeated to the last digit,
 tiles included, drawn by `make layout-picture`
 (`scripts/layout_picture.py`). The top routes east
 to west over the tiles on M6 and north to south on M7, which covers most of
@@ -74,9 +75,17 @@ Change 2 of B1 now takes the clear into its delayed flop through two spare
 inverters (review item E4, 26 cells): the B1 top built on R29's top has
 no hold miss left at that flop, passes its XOR, frozen table, equivalence
 and goals, and is SIGNOFF OPEN on A0's items. R29 is not a `make signoff` from a clean
-checkout: its top was built from global route on a copy of R27's build,
-whose earlier stages the same commit repeats, and its figures are listed
-below beside R27's. Release 1.0 remains commit `fd89578`.
+checkout: its top was built from global route on a copy of R27's build.
+
+R30 (runs record R30) is the `make signoff` of commit `23cf51f`, run in a
+checkout with a clean tree on a newly installed machine with an empty
+build folder, in 3 hours and 28 minutes. It repeated R29 to the last digit
+at both levels and revisions, and wrote the hand-off views of this flow.
+Of its 26 steps, 23 passed; the flat timing and the release runs of both
+top revisions failed on the open items. The tile gives SIGNOFF PASS at A0
+and B1, with `--release` too, and the top SIGNOFF OPEN at A0 and B1. The
+figures below are R30's. Release 1.0 remains commit `fd89578`, and
+`doc/integration.rst` is release 1.0's.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -139,8 +148,8 @@ Closed at this revision:
   with their timing views written one corner a session.
 
 Open at this revision. The table lists each miss with its best figure,
-the attempts made on it and what limits it (figures of R29 unless named;
-R29's top was built from global route on R27's clock tree).
+the attempts made on it and what limits it (figures of R29 unless named,
+which the clean run R30 repeated to the last digit).
 
 | Miss | Best figure | Attempts | What limits it |
 |---|---|---|---|
@@ -149,7 +158,7 @@ R29's top was built from global route on R27's clock tree).
 | Top setup after the repair | -32.4 ps before the repair and -106.9 ps after it (R29); -459.3 ps after it in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11190` drives 78.4 fF of detoured wire into `row_data[460]`) |
 | Top slew and capacitance | 102 slew misses up to 0.891 ns and one capacitance miss (R29); 21 in trial R29c | as for setup | the same detoured nets |
 | Top hold | -4.2 ps at 73 endpoints, from `u_tile1/head_value[50]` into the north-east head buffer (R29); -2.0 ps at one endpoint in R27 | a repair margin of 13 ps (R20), 3 ps (R24, R29) | the repair's own estimate ends at +3.0 ps, and its changed nets carry no parasitics in that session (EST-0027) |
-| Flat hold | -15.6 ps (R29); -4.7 ps (R24, R27) | 13 ps of hold margin in the top's repair (R20, R24) | the tile's fast view reads about 11 ps slower than its cells flat (R20); with its clock net straight since R29 the tiles' clock no longer arrives late |
+| Flat hold | -15.6 ps (R29); -4.7 ps (R24, R27) | 13 ps of hold margin in the top's repair (R20, R24) | the tile's fast view reads about 11 ps slower than its cells flat (R20): it gives `head_value[50]` 199.1 ps from `clk`, close to the late path's delay, against 180.5 ps on the tile's early path, and the top derates the view by only 5% (R30) |
 | `scan_out[19]` in the functional mode | -8.4 ps against its port budget (R29); -104.7 ps in R27 | detoured clock nets routed straight (R29) | the tile's scan-out arc (348 ps at the typical corner in R27, the tile's last chain flop driving its pin); R29's slow path was not read in detail |
 | `m_rows_tready` to the output stage's read pointer | -78.6 ps slow by the final stage's report, -3.0 ps typical by sign-off (R29); -262.1 ps slow in R24 | detoured clock nets routed straight (R29) | the placement buffer `place5542` drives net `net5539`, which the global route took over 253.6 um (148.0 um on M7) for pins 130 um apart, in R27 and R29 alike |
 
@@ -167,36 +176,34 @@ them.
 
 The table compares the requirements' targets with the measured results.
 "Bench" is the sign-off command's bench check on the workload run; R01 to
-R27 are the records in `runs/`. Timing is at the slow corner with 5% derates
+R30 are the records in `runs/`. Timing is at the slow corner with 5% derates
 and 30 ps of setup uncertainty, and hold at the fast corner.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload (R27) |
-| Hit latency | at most 12 cycles | 12 | bench, workload (R27) |
-| Core clock | 943 ps | tile +6.7 ps, B1 tile +6.7 ps, both SIGNOFF PASS; top -48.3 ps routed before repair, -459.3 ps after it, flat -459.3 ps; B1 top -462.4 ps (R27) | sign-off, flat-timing |
-| Hold | 8 ps uncertainty | tile +4.9 ps, B1 tile +4.5 ps; top -51.9 ps before repair, -2.0 ps after it, flat -4.7 ps; B1 top -0.55 ps (R27) | sign-off, flat-timing |
-| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 104.7 ps at scan_out[19] in functional mode (R27) | sign-off |
-| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 406.1 to 522.1 ps, skew 116.0 ps (miss); ctl_clk 412.1 to 421.5 ps, skew 9.4 ps; port skew passes (R27) | flat-timing, sign-off |
-| Modes | func, shift at 100 MHz | tile passes both; top shift setup and slow hold pass, fast hold -2.0 ps (R27) | sign-off |
-| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R27) | flow, sign-off, design-targets |
-| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um | floorplan check, sign-off goals (R27) |
-| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI, R27 |
-| SLVT share | at most 32% of cells | tile 9.9%, top 6.3% (R27) | design-targets |
-| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.87% and 1.00% (R27) | sign-off, ir-sum |
-| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.14%, 28.1 um (R27) | design-targets |
-| Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R27) | sign-off |
-| Top cells | about 16,000 | 22,127 logic cells, 29,910 in all after repair (R27) | flow |
-| Top routing | no overflow, no violations | overflow 1,394; 177 router violations after seven passes, 95 after repair; 5 DRC markers, 14 LVS shorts; B1 top 3 violations, no DRC marker, 1 LVS short (R27) | flow, sign-off |
-| B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 24 cells (21 gates, 3 flops); 26 cells (23 gates, 3 flops) in R29 | eco-gates |
-| B1 respin | metal only, signed off | no cell added, moved or resized at either level, XOR on metal and via only (9 layers in the tile, 13 at the top); tile SIGNOFF PASS, top SIGNOFF OPEN (R27) | sign-off, xor |
+| Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload (R30) |
+| Hit latency | at most 12 cycles | 12 | bench, workload (R30) |
+| Core clock | 943 ps | tile +6.7 ps, B1 tile +6.7 ps, both SIGNOFF PASS; top -32.4 ps routed before repair, -106.9 ps after it, flat -106.9 ps; B1 top -106.9 ps (R30) | sign-off, flat-timing |
+| Hold | 8 ps uncertainty | tile +4.9 ps, B1 tile +4.5 ps; top -9.7 ps before repair, -4.2 ps after it, flat -15.6 ps (fast) and -10.5 ps (slow); B1 top -4.2 ps (R30) | sign-off, flat-timing |
+| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 8.4 ps at scan_out[19] in functional mode, and by 3.0 ps at the typical corner from m_rows_tready (R30) | sign-off |
+| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 400.2 to 466.8 ps, skew 66.6 ps; ctl_clk 410.9 to 420.4 ps, skew 9.6 ps; port skew passes (R30) | flat-timing, sign-off |
+| Modes | func, shift at 100 MHz | tile passes both; top shift setup and slow hold pass, fast hold -4.2 ps (R30) | sign-off |
+| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R30) | flow, sign-off, design-targets |
+| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um | floorplan check, sign-off goals (R30) |
+| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI, R30 |
+| SLVT share | at most 32% of cells | tile 9.9%, top 6.4% (R30) | design-targets |
+| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.88% and 1.00% (R30) | sign-off, ir-sum |
+| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.17%, 28.1 um (R30) | design-targets |
+| Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R27, repeated in R30) | sign-off |
+| Top cells | about 16,000 | 22,127 logic cells, 29,320 in all after repair (R30) | flow |
+| Top routing | no overflow, no violations | overflow 1,394; 186 router violations after seven passes, 125 after repair; 10 DRC markers, 20 LVS shorts; B1 top 69 violations, 5 DRC markers, 14 LVS shorts (R30) | flow, sign-off |
+| B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 26 cells (23 gates, 3 flops) | eco-gates |
+| B1 respin | metal only, signed off | no cell added, moved or resized at either level, XOR on metal and via only (9 layers in the tile, 13 at the top); tile SIGNOFF PASS, top SIGNOFF OPEN (R30) | sign-off, xor |
 
-Every figure in the table comes from R27, the `make signoff` run of commit
-`fd89578` in a fresh clone with an empty build folder and an empty HOME,
-which repeated R24 and R26 to the last digit. Earlier figures stand in the
-records R01 to R26. The top's figures of the later flow (R29, commit
-`67749bb`) are given under Status and in the open items above; the
-hand-off views and `doc/integration.rst` are those of release 1.0. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
+Every figure in the table comes from R30, the `make signoff` run of commit
+`23cf51f` in a checkout with a clean tree and an empty build folder, which
+repeated R29 to the last digit. Release 1.0's figures are those of R27, and
+earlier figures stand in the records R01 to R29. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
 `6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb` and `62d4eb9` with an empty HOME: 15 steps
 in 14 to 39 minutes, each beside one to three layout or sign-off runs on the same
