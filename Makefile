@@ -143,16 +143,13 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.key
 	    || (tail -20 $(LOGS)/6_route.log; exit 1)
 	@grep "DRT-0199\|6_route: " $(LOGS)/6_route.log | tail -3
 
-# The last violations are repaired on the routed database, with parasitics
-# extracted in a session of their own
+# The last violations are repaired on the routed database, in rounds, each
+# on parasitics extracted in a session of their own
 $(BUILD)/6_2_eco.key: $(BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ $(ECO_IN)
 
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.key
-	ECO_STEP=extract $(OPENROAD) -log $(LOGS)/6_2_extract.log flow/common/eco.tcl > /dev/null \
-	    || (tail -20 $(LOGS)/6_2_extract.log; exit 1)
 	flow/common/eco_run.sh "$(OPENROAD)" $(BUILD)
-	@grep "6_2_eco: " $(LOGS)/6_2_eco.log
 
 $(BUILD)/6_final.key: $(BUILD)/6_2_eco.odb FORCE
 	@$(STAMP) $@ $(FINAL_IN)

@@ -92,6 +92,8 @@ R30     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0     
 R30     ``dmu_tile``  B1 final, sign-off   +6.7      0         +4.5       0         0       -
 R30     ``dmu``       final, sign-off      -106.9    -658      -4.2       1,394     125     82,473 (85%)
 R30     ``dmu``       B1 final, sign-off   -106.9    -         -4.2       1,394     69      82,473 (85%)
+R31     ``dmu``       final, 2 rounds      -22.4     -71       +2.6       1,394     81      82,481 (85%)
+R31     ``dmu``       round 1, derate      -301.4    -         -2.5       1,394     69      -
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -131,6 +133,7 @@ The records are:
 - R28, top repair trial with the detoured nets' guides replaced (``r28_top_detour_guides.rst``)
 - R29, top with its detoured clock nets routed straight, with trials R29a to R29e, its sign-off runs, and the B1 top with change 2's inverter pair (``r29_top_clock_guides.rst``)
 - R30, ``make signoff`` from a clean checkout with the top's clock guides, which repeated R29 (``r30_clean_signoff.rst``)
+- R31, top repair in two rounds (R31a, committed) and with the tiles' views derated for hold (R31b, stopped) (``r31_top_repair_rounds.rst``)
 
 RTL freeze
 ==========

@@ -9,6 +9,12 @@ source flow/$level/settings_route.tcl
 
 set eco_step $::env(ECO_STEP)
 
+# A round reads one stage and writes the next. The first reads the routed
+# database, and the last writes 6_2_eco (eco_run.sh).
+set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "6_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_2_eco"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
@@ -16,12 +22,12 @@ set eco_step $::env(ECO_STEP)
 # Extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own that writes nothing else.
 if {$eco_step eq "extract"} {
-    read_db $build_dir/6_route.odb
+    read_db $build_dir/$eco_in.odb
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
-    write_spef $build_dir/6_route.spef
+    write_spef $build_dir/$eco_in.spef
     file delete $top_module.totCap
-    puts "6_2_eco: parasitics written"
+    puts "6_2_eco: round $eco_round, parasitics of $eco_in written"
 }
 
 # ----------------------------------------------------------------------------
@@ -29,11 +35,11 @@ if {$eco_step eq "extract"} {
 # ----------------------------------------------------------------------------
 
 if {$eco_step eq "repair"} {
-    read_db $build_dir/6_route.odb
+    read_db $build_dir/$eco_in.odb
     read_timing_views {slow fast}
     set_wire_models
     foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/6_route.spef
+        read_spef -corner $corner $build_dir/$eco_in.spef
     }
     set ::clock_tree_built 1
     read_constraints func
@@ -49,8 +55,8 @@ if {$eco_step eq "repair"} {
         return [list $setup $hold]
     }
     lassign [worst_slacks] setup_before hold_before
-    puts [format "6_2_eco: before repair, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
-              $setup_before $hold_before]
+    puts [format "6_2_eco: round %d on %s, before repair, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+              $eco_round $eco_in $setup_before $hold_before]
     set slew_before [sta::max_slew_violation_count]
     set cap_before  [sta::max_capacitance_violation_count]
     puts "6_2_eco: before repair, $slew_before slew and $cap_before capacitance violations"
@@ -68,7 +74,7 @@ if {$eco_step eq "repair"} {
     if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps
         && $slew_before == 0 && $cap_before == 0} {
         puts "6_2_eco: nothing to repair"
-        write_stage_db 6_2_eco
+        write_stage_db $eco_out
         puts "6_2_eco: database written"
         exit
     }
@@ -130,7 +136,7 @@ if {$eco_step eq "repair"} {
     # point. Their nets are routed again. A level may pad them by two sites
     # on each side before legalization, so that no cell of the repair abuts
     # them and their pins keep the access they had before the repair.
-    set access_pins $build_dir/6_2_eco.access_pins
+    set access_pins $build_dir/$eco_out.access_pins
     set access_insts {}
     if {[file exists $access_pins]} {
         set channel [open $access_pins]
@@ -253,7 +259,7 @@ if {$eco_step eq "repair"} {
     # the incremental global route stopped on congestion (GRT-0116) with
     # 219 nets to place among the finished wires.
     global_route -end_incremental -allow_congestion \
-        -congestion_report_file $build_dir/reports/6_2_eco.congestion.rpt
+        -congestion_report_file $build_dir/reports/$eco_out.congestion.rpt
 
     # Detoured nets
     # Among the finished wires the incremental route sends some changed
@@ -284,12 +290,12 @@ if {$eco_step eq "repair"} {
     }
 
     detailed_route \
-        -output_drc           $build_dir/reports/6_2_eco.drc.rpt \
+        -output_drc           $build_dir/reports/$eco_out.drc.rpt \
         -drc_report_iter_step 5 \
         -droute_end_iter      $detail_route_passes \
         -verbose              1
 
-    report_cell_counts 6_2_eco
-    write_stage_db 6_2_eco
+    report_cell_counts $eco_out
+    write_stage_db $eco_out
     puts "6_2_eco: database written"
 }

@@ -23,3 +23,14 @@ set pad_access_cells 1
 # span layers limit the box to M5 to M7, with M1 to M4 at the pins only.
 set replace_detour_guides 0
 set detour_span_layers    {M5 M6 M7}
+
+# Rounds of repair
+# The first round's incremental route sends some of the nets it changes
+# round the centre cross's overflow, where the repair had counted a
+# straight wire (wire11190 drove 78.4 fF of detoured wire into
+# row_data[460], setup -106.9 ps after the repair against -32.4 ps before
+# it, runs records R29 and R30). A second round extracts the routed result
+# and repairs on the detoured wires as they are. On R30's repaired top it
+# placed 147 cells, routed 283 nets again and took setup to -22.4 ps, hold
+# to +2.6 ps and the router's violations from 125 to 81 (trial R31a).
+set eco_rounds 2

@@ -87,6 +87,18 @@ and B1, with `--release` too, and the top SIGNOFF OPEN at A0 and B1. The
 figures below are R30's. Release 1.0 remains commit `fd89578`, and
 `doc/integration.rst` is release 1.0's.
 
+Since R30 (runs record R31): the top's repair on the routed database runs
+in two rounds, the second on the extracted result of the first, so that
+it sees the wires that the first round's incremental route detoured. In
+trial R31a, a second round on R30's repaired top, the sign-off command
+reads setup -22.4 ps (R30: -106.9 ps), 67 slew misses (102), no
+capacitance miss, the port budget of `scan_out[19]` and hold met,
+`m_rows_tready` at -20.2 ps (slow; -77.4 ps in R30), 81 router violations (125), 8 DRC markers (10) and 18 LVS
+shorts (20); flat hold is -7.8 ps (-15.6 ps). The top is still SIGNOFF
+OPEN on routing, DRC, LVS, setup and slew. A `make signoff` of this flow
+has not been run: R31a's second round ran on six threads on a copy of
+R30's build, and `make signoff` runs it on twelve.
+
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
 top as a 312.12 um square die with channels of 11.84 to 11.92 um. Later RTL
@@ -132,7 +144,8 @@ Closed at this revision:
   left without an access point (DRT-1231) gets its cell's nets routed again
   in a further attempt, with its cell padded at the top
   (`flow/common/eco_run.sh`); in R24 and R27 the top's second attempt
-  completed.
+  completed, in R30 its third. The stage runs in rounds, each on the
+  parasitics extracted from the round before, two at the top (R31).
 - On the top of R27 (as in R24): the function group, equivalence with synthesis and
   RTL, structure, crossings, clocks and port skew, constraints, exceptions,
   placement, grid, IR drop, power and the tile's level check pass; scan
@@ -153,14 +166,14 @@ which the clean run R30 repeated to the last digit).
 
 | Miss | Best figure | Attempts | What limits it |
 |---|---|---|---|
-| Top router violations, DRC, LVS | 95 violations, 5 DRC markers, 14 LVS shorts after the repair (R24, R27); 125, 10 and 20 in R29; the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26), and 69, 5 and 14 on R29's top | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
+| Top router violations, DRC, LVS | 95 violations, 5 DRC markers, 14 LVS shorts after the repair (R24, R27); 125, 10 and 20 in R29 and R30; 81, 8 and 18 after two repair rounds (R31a); the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26), and 69, 5 and 14 on R29's top | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
 | Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
-| Top setup after the repair | -32.4 ps before the repair and -106.9 ps after it (R29); -459.3 ps after it in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11190` drives 78.4 fF of detoured wire into `row_data[460]`) |
-| Top slew and capacitance | 102 slew misses up to 0.891 ns and one capacitance miss (R29); 21 in trial R29c | as for setup | the same detoured nets |
-| Top hold | -4.2 ps at 73 endpoints, from `u_tile1/head_value[50]` into the north-east head buffer (R29); -2.0 ps at one endpoint in R27 | a repair margin of 13 ps (R20), 3 ps (R24, R29) | the repair's own estimate ends at +3.0 ps, and its changed nets carry no parasitics in that session (EST-0027) |
-| Flat hold | -15.6 ps (R29); -4.7 ps (R24, R27) | 13 ps of hold margin in the top's repair (R20, R24) | the tile's fast view reads about 11 ps slower than its cells flat (R20): it gives `head_value[50]` 199.1 ps from `clk`, close to the late path's delay, against 180.5 ps on the tile's early path, and the top derates the view by only 5% (R30) |
-| `scan_out[19]` in the functional mode | -8.4 ps against its port budget (R29); -104.7 ps in R27 | detoured clock nets routed straight (R29) | the tile's scan-out arc (348 ps at the typical corner in R27, the tile's last chain flop driving its pin); R29's slow path was not read in detail |
-| `m_rows_tready` to the output stage's read pointer | -78.6 ps slow by the final stage's report, -3.0 ps typical by sign-off (R29); -262.1 ps slow in R24 | detoured clock nets routed straight (R29) | the placement buffer `place5542` drives net `net5539`, which the global route took over 253.6 um (148.0 um on M7) for pins 130 um apart, in R27 and R29 alike |
+| Top setup after the repair | -22.4 ps at 4 endpoints after two repair rounds (R31a); -32.4 ps before the repair and -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11190` drove 78.4 fF of detoured wire into `row_data[460]`; after the second round its own `wire11334` drives 66.4 fF) |
+| Top slew and capacitance | 67 slew misses up to 0.646 ns and no capacitance miss (R31a); 102 and one in R29 and R30; 21 slew misses in trial R29c | as for setup | the same detoured nets |
+| Top hold | met after two repair rounds (R31a); -4.2 ps at 73 endpoints, from `u_tile1/head_value[50]` into the north-east head buffer (R29, R30); -2.0 ps at one endpoint in R27 | a repair margin of 13 ps (R20), 3 ps (R24, R29), a second repair round (R31a) | the repair's own estimate ends at +3.0 ps, and its changed nets carry no parasitics in that session (EST-0027) |
+| Flat hold | -7.8 ps fast and -11.4 ps slow after two repair rounds (R31a); -15.6 ps (R29, R30); -4.7 ps (R24, R27) | 13 ps of hold margin in the top's repair (R20, R24), the tile's views derated early by 0.90 in the repair (R31b: 546 cells placed in the first round and setup -301.4 ps, stopped), a second repair round (R31a) | the tile's fast view reads about 11 ps slower than its cells flat (R20): it gives `head_value[50]` 199.1 ps from `clk`, close to the late path's delay, against 180.5 ps on the tile's early path, and the top derates the view by only 5% (R30) |
+| `scan_out[19]` in the functional mode | met after two repair rounds (R31a); -8.4 ps (R29, R30); -104.7 ps in R27 | detoured clock nets routed straight (R29), a second repair round (R31a) | the tile's scan-out arc (348 ps at the typical corner in R27, the tile's last chain flop driving its pin); R29's slow path was not read in detail |
+| `m_rows_tready` to the output stage's read pointer | -20.2 ps slow by sign-off and met at the typical corner after two repair rounds (R31a); -77.4 ps slow and -3.0 ps typical by sign-off (R30); -262.1 ps slow in R24 | detoured clock nets routed straight (R29), a second repair round (R31a) | the placement buffer `place5542` drives net `net5539`, which the global route took over 253.6 um (148.0 um on M7) for pins 130 um apart, in R27 and R29 alike |
 
 Flat clk skew, 116.0 ps in R27, is 66.6 ps in R29 and meets its 100 ps
 target. The setup, slew and capacitance misses share one cause, the
@@ -205,8 +218,8 @@ Every figure in the table comes from R30, the `make signoff` run of commit
 repeated R29 to the last digit. Release 1.0's figures are those of R27, and
 earlier figures stand in the records R01 to R29. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb` and `62d4eb9` with an empty HOME: 15 steps
-in 14 to 39 minutes, each beside one to three layout or sign-off runs on the same
+`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9` and `dd0bb16` with an empty HOME: 15 steps
+in 13 to 39 minutes, each beside one to three layout or sign-off runs on the same
 machine.
 
 ## Building and testing
@@ -223,7 +236,7 @@ ends with a line of passed and failed steps.
 | `make synth LEVEL=dmu_tile` | Yosys synthesis of a level (`dmu_tile` or `dmu`) |
 | `make place LEVEL=dmu_tile` | floorplan, power grid, global placement, scan, spares, repair, detailed placement |
 | `make cts route final LEVEL=dmu_tile` | clock tree, routing, fill, final database, netlist and GDS |
-| `make eco LEVEL=dmu_tile` | timing repair on the routed database with both corners' extracted parasitics, and the changed nets routed again |
+| `make eco LEVEL=dmu_tile` | timing repair on the routed database with both corners' extracted parasitics, and the changed nets routed again, in the level's number of rounds |
 | `make views LEVEL=dmu_tile` | LEF, Liberty per corner, netlist and SDC for the level above |
 | `make check-abstract` | the tile's database has no signal wire on M6, and its LEF blocks M1 to M5 whole and nothing on M6 |
 | `make b1-sources` | the B1 RTL, model and benches, the A0 sources with the patches of `eco/` |
