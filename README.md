@@ -218,7 +218,7 @@ Every figure in the table comes from R30, the `make signoff` run of commit
 repeated R29 to the last digit. Release 1.0's figures are those of R27, and
 earlier figures stand in the records R01 to R29. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9` and `dd0bb16` with an empty HOME: 15 steps
+`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16` and `e0a159a` with an empty HOME: 15 steps
 in 13 to 39 minutes, each beside one to three layout or sign-off runs on the same
 machine.
 
