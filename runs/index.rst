@@ -94,6 +94,7 @@ R30     ``dmu``       final, sign-off      -106.9    -658      -4.2       1,394 
 R30     ``dmu``       B1 final, sign-off   -106.9    -         -4.2       1,394     69      82,473 (85%)
 R31     ``dmu``       final, 2 rounds      -22.4     -71       +2.6       1,394     81      82,481 (85%)
 R31     ``dmu``       round 1, derate      -301.4    -         -2.5       1,394     69      -
+R31     ``dmu``       final, 3 rounds      -27.0     -51       +3.3       1,394     87      -
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -133,7 +134,7 @@ The records are:
 - R28, top repair trial with the detoured nets' guides replaced (``r28_top_detour_guides.rst``)
 - R29, top with its detoured clock nets routed straight, with trials R29a to R29e, its sign-off runs, and the B1 top with change 2's inverter pair (``r29_top_clock_guides.rst``)
 - R30, ``make signoff`` from a clean checkout with the top's clock guides, which repeated R29 (``r30_clean_signoff.rst``)
-- R31, top repair in two rounds (R31a, committed) and with the tiles' views derated for hold (R31b, stopped) (``r31_top_repair_rounds.rst``)
+- R31, top repair in two rounds (R31a, committed) and with the tiles' views derated for hold (R31b, stopped), and a third round (R31c) (``r31_top_repair_rounds.rst``)
 
 RTL freeze
 ==========

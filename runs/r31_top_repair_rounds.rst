@@ -130,7 +130,24 @@ round. A ``make signoff`` of the committed flow runs both rounds at twelve
 threads, where R31a's second round ran at six, so its figures may differ in
 detail; it has not been run.
 
-4 Checks of the change
+4 A third round
+===============
+
+R31c ran a third round on R31a's result, on six threads, after the
+change was committed. Its repair found almost nothing to do on the
+extracted wires, but its detailed route reran over the whole die::
+
+    6_2_eco: round 3 on 6_2_eco_r2, before repair, setup WNS -22.4 ps (slow), hold WNS 2.6 ps (fast)
+    6_2_eco: before repair, 67 slew and 0 capacitance violations
+    6_2_eco: 5 cells placed, 14 nets to route again
+    [INFO DRT-0199]   Number of violations = 87.
+    6_final func slow: setup WNS -27.0 ps TNS -50.5 ps, hold WNS 5.4 ps TNS 0.0 ps
+    6_final func fast: setup WNS 76.0 ps TNS 0.0 ps, hold WNS 3.3 ps TNS 0.0 ps
+
+Setup came out 4.6 ps worse and the router left 6 more violations than
+R31a, so the top keeps two rounds. No sign-off run was made on R31c.
+
+5 Checks of the change
 ======================
 
 ``flow/common/eco_run.sh`` was run on a settings file with the line

@@ -168,7 +168,7 @@ which the clean run R30 repeated to the last digit).
 |---|---|---|---|
 | Top router violations, DRC, LVS | 95 violations, 5 DRC markers, 14 LVS shorts after the repair (R24, R27); 125, 10 and 20 in R29 and R30; 81, 8 and 18 after two repair rounds (R31a); the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26), and 69, 5 and 14 on R29's top | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
 | Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
-| Top setup after the repair | -22.4 ps at 4 endpoints after two repair rounds (R31a); -32.4 ps before the repair and -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11190` drove 78.4 fF of detoured wire into `row_data[460]`; after the second round its own `wire11334` drives 66.4 fF) |
+| Top setup after the repair | -22.4 ps at 4 endpoints after two repair rounds (R31a); -32.4 ps before the repair and -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed), a third round (R31c: -27.0 ps with 87 router violations) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11190` drove 78.4 fF of detoured wire into `row_data[460]`; after the second round its own `wire11334` drives 66.4 fF) |
 | Top slew and capacitance | 67 slew misses up to 0.646 ns and no capacitance miss (R31a); 102 and one in R29 and R30; 21 slew misses in trial R29c | as for setup | the same detoured nets |
 | Top hold | met after two repair rounds (R31a); -4.2 ps at 73 endpoints, from `u_tile1/head_value[50]` into the north-east head buffer (R29, R30); -2.0 ps at one endpoint in R27 | a repair margin of 13 ps (R20), 3 ps (R24, R29), a second repair round (R31a) | the repair's own estimate ends at +3.0 ps, and its changed nets carry no parasitics in that session (EST-0027) |
 | Flat hold | -7.8 ps fast and -11.4 ps slow after two repair rounds (R31a); -15.6 ps (R29, R30); -4.7 ps (R24, R27) | 13 ps of hold margin in the top's repair (R20, R24), the tile's views derated early by 0.90 in the repair (R31b: 546 cells placed in the first round and setup -301.4 ps, stopped), a second repair round (R31a) | the tile's fast view reads about 11 ps slower than its cells flat (R20): it gives `head_value[50]` 199.1 ps from `clk`, close to the late path's delay, against 180.5 ps on the tile's early path, and the top derates the view by only 5% (R30) |
