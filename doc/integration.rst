@@ -333,6 +333,16 @@ the functional constraints without the inputs' driving cell, which would
 otherwise be counted into every input arc, so the chip's own drivers take its
 place.
 
+The model writer gives each output one clock-to-output arc, taken from the
+latest arrival at each edge, and drops the derates. At the fast corner, which
+decides hold, the tile's outputs would then read up to 9.4 ps late, and hold
+into the top's head buffers would read 7 ps better than in a flat analysis
+(runs record R32). The fast model's clock-to-output tables are therefore
+lowered at each output and edge by the latest nominal arrival less the
+earliest, so that they give the earliest arrival. The setup check at the
+fast corner reads these outputs as early too; the slow and typical models
+keep the latest arrival.
+
 The platform's extraction rules hold a single resistance and capacitance
 model, so the three SPEF files of a level are copies of the parasitics that
 the flow extracts from its final database and that its routed timing reads at

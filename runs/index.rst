@@ -135,6 +135,7 @@ The records are:
 - R29, top with its detoured clock nets routed straight, with trials R29a to R29e, its sign-off runs, and the B1 top with change 2's inverter pair (``r29_top_clock_guides.rst``)
 - R30, ``make signoff`` from a clean checkout with the top's clock guides, which repeated R29 (``r30_clean_signoff.rst``)
 - R31, top repair in two rounds (R31a, committed) and with the tiles' views derated for hold (R31b, stopped), and a third round (R31c) (``r31_top_repair_rounds.rst``)
+- R32, the tile's fast view at the earliest clock-to-output, and the top timed with it (``r32_fast_view_earliest.rst``)
 
 RTL freeze
 ==========

@@ -30,6 +30,88 @@ if {[regexp {^[56]_} [file tail $database]]} {
 read_constraints func
 
 write_timing_model -library_name ${top_module}_$role $output_dir/${top_module}_$role.lib
+
+# Earliest clock-to-output at the hold corner
+# The model gives each output one arc, from the latest arrival at each edge,
+# so at the fast corner, which decides hold, the parent would read the
+# outputs late: head_value[50] by 7.5 ps at the tile's own load. The fast
+# view's clock-to-output tables are lowered at each output and edge by the
+# latest arrival less the earliest, both nominal as in the model. The setup
+# check at that corner reads these outputs as early too.
+proc lower_to_earliest_arrivals {lib_file} {
+    unset_timing_derate
+    set spread [dict create]
+    foreach port [get_ports -filter "direction == output"] {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            set arrivals {}
+            foreach delay {max min} {
+                set path [find_timing_paths -path_delay $delay -${edge}_to $port]
+                if {[llength $path] != 1} {
+                    continue
+                }
+                lappend arrivals [sta::time_sta_ui [$path data_arrival_time]]
+            }
+            if {[llength $arrivals] == 2} {
+                dict set spread $name $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+            }
+        }
+    }
+
+    set channel [open $lib_file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pin ""
+    set direction ""
+    set type ""
+    set table ""
+    set lowered 0
+    set largest 0.0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set direction ""
+        } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set type ""
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            if {$direction eq "output" && $type ni {rising_edge falling_edge}} {
+                error "abstract: output $pin has a $type arc, which the earliest arrivals do not cover"
+            }
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+        } elseif {$direction eq "output" && $table ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head body tail]} {
+            if {![dict exists $spread $pin $table]} {
+                error "abstract: no timed $table path reaches output $pin"
+            }
+            set shift [dict get $spread $pin $table]
+            if {$shift < 0} {
+                error "abstract: output $pin reads its earliest $table arrival after its latest"
+            }
+            set values [lmap value [split $body ,] { format %.5f [expr {[string trim $value] - $shift}] }]
+            if {[lindex [lsort -real $values] 0] < 0} {
+                error "abstract: output $pin gets a negative $table delay"
+            }
+            set line "$head[join $values {,}]$tail"
+            set table ""
+            incr lowered
+            set largest [expr {max($largest, $shift)}]
+        }
+        lappend kept $line
+    }
+    if {$lowered == 0} {
+        error "abstract: no clock-to-output table found in $lib_file"
+    }
+    set channel [open $lib_file w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts [format "Abstract: %d clock-to-output tables lowered to the earliest arrival, by up to %.1f ps" \
+              $lowered $largest]
+}
+
+if {$role eq "fast"} {
+    lower_to_earliest_arrivals $output_dir/${top_module}_$role.lib
+}
+
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $output_dir/$top_module.lef
     write_sdc -no_timestamp $output_dir/$top_module.sdc
