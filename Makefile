@@ -23,8 +23,10 @@ export RTL_FILES := $(RTL_$(LEVEL))
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-# The top reads the partition's views, which make abstract writes
-BLOCK_VIEWS_dmu := $(addprefix build/dmu_tile/abstract/dmu_tile,.lef _slow.lib _typical.lib _fast.lib)
+# The top reads the partition's views and mean insertions, which make
+# abstract writes
+BLOCK_VIEWS_dmu := $(addprefix build/dmu_tile/abstract/dmu_tile,.lef _slow.lib _typical.lib _fast.lib \
+                       _slow.insertion _typical.insertion _fast.insertion)
 
 # A stage runs again only when the content of one of its inputs changes. Each
 # key holds the inputs' sha256 sums and is rewritten only when they differ.

@@ -343,6 +343,15 @@ earliest, so that they give the earliest arrival. The setup check at the
 fast corner reads these outputs as early too; the slow and typical models
 keep the latest arrival.
 
+Beside each model in the build folder, the same session writes
+``<level>_<corner>.insertion`` (not part of the hand-off),
+the mean nominal clock arrival over the level's registers of ``clk``. The
+model's clock tree arcs give only the earliest and the latest register, and
+their midpoint lies 10.5 ps after the tile's mean at the slow and the fast
+corner. The top balances its own registers against the tiles' by this mean,
+since the port budgets count from the registers' mean arrival (runs record
+R33).
+
 The platform's extraction rules hold a single resistance and capacitance
 model, so the three SPEF files of a level are copies of the parasitics that
 the flow extracts from its final database and that its routed timing reads at

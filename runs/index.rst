@@ -136,6 +136,7 @@ The records are:
 - R30, ``make signoff`` from a clean checkout with the top's clock guides, which repeated R29 (``r30_clean_signoff.rst``)
 - R31, top repair in two rounds (R31a, committed) and with the tiles' views derated for hold (R31b, stopped), and a third round (R31c) (``r31_top_repair_rounds.rst``)
 - R32, the tile's fast view at the earliest clock-to-output, and the top timed with it (``r32_fast_view_earliest.rst``)
+- R33, the top's clock balanced against the tiles' mean insertion (``r33_top_balance_tile_mean.rst``)
 
 RTL freeze
 ==========

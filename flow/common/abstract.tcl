@@ -108,10 +108,6 @@ proc lower_to_earliest_arrivals {lib_file} {
               $lowered $largest]
 }
 
-if {$role eq "fast"} {
-    lower_to_earliest_arrivals $output_dir/${top_module}_$role.lib
-}
-
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $output_dir/$top_module.lef
     write_sdc -no_timestamp $output_dir/$top_module.sdc
@@ -162,4 +158,47 @@ if {$role eq "slow" && [info exists abstract_open_layers]} {
     close $channel
     puts "Abstract: [join $abstract_open_layers {, }] left open, [join $abstract_blocked_layers {, }] blocked over the outline"
 }
+
+# Mean insertion of the level's registers
+# The parent balances its own registers against this level's by their mean
+# clock arrival, as the port budgets count from the mean. The view's clock
+# tree arcs give only the earliest and latest register, and their midpoint
+# lay 10.5 ps after the tile's mean at both corners (runs record R33). The
+# mean is nominal, as the model is, and the derates are therefore set aside
+# last in the session.
+proc write_mean_insertion {file role} {
+    unset_timing_derate
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+        set vertex [lindex [$pin vertices] 0]
+        set arrival {}
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                dict set arrival $side [sta::time_sta_ui [[$paths next] arrival]]
+            }
+            $paths finish
+        }
+        if {[dict size $arrival] != 2} {
+            error "abstract: no clock arrival at [get_full_name $pin]"
+        }
+        set sum [expr {$sum + ([dict get $arrival min] + [dict get $arrival max]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        error "abstract: no register of clk for the mean insertion"
+    }
+    set channel [open $file w]
+    puts $channel "# Mean insertion of clk at the $role corner, ps, over $count registers; written by flow/common/abstract.tcl"
+    puts $channel [format "mean_insertion_ps %.2f" [expr {$sum / $count}]]
+    close $channel
+    puts [format "Abstract: %s mean insertion %.1f ps over %d registers" $role [expr {$sum / $count}] $count]
+}
+
+if {$role eq "fast"} {
+    lower_to_earliest_arrivals $output_dir/${top_module}_$role.lib
+}
+write_mean_insertion $output_dir/${top_module}_$role.insertion $role
 puts "Abstract: $role views of $top_module from $database"

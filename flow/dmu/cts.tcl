@@ -334,12 +334,35 @@ proc tile_insertion {role side} {
     return $value
 }
 
+# The mean over the tile's registers, which the views' session writes beside
+# them. The midpoint of the earliest and latest register lay 10.5 ps after
+# it at both corners (runs record R33), so the top balanced its registers
+# that much late against the tiles'.
+proc tile_mean_insertion {role} {
+    set file [file rootname [lindex [hard_block_liberty_files $role] 0]].insertion
+    if {![file exists $file]} {
+        error "the tile's $role mean insertion $file is missing"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^mean_insertion_ps ([0-9.]+)$} $text -> value]} {
+        error "$file gives no mean insertion"
+    }
+    return $value
+}
+
 # A view taken before the tile's own tree gives zero, and balancing to it
 # would delay the tiles by their whole insertion.
 foreach scene {slow fast} {
     set tile_offsets($scene) [list [tile_insertion $scene min] [tile_insertion $scene max]]
     if {[lindex $tile_offsets($scene) 1] <= 0.0} {
         error "the $scene view of the tile has no clock tree, so its insertion is unknown"
+    }
+    set tile_mean_offset($scene) [tile_mean_insertion $scene]
+    lassign $tile_offsets($scene) early_offset late_offset
+    if {$tile_mean_offset($scene) < $early_offset || $tile_mean_offset($scene) > $late_offset} {
+        error "the tile's $scene mean insertion lies outside its view's clock tree paths"
     }
 }
 
@@ -381,13 +404,15 @@ set group_pins(tiles)   $tile_loads
 
 # Earliest, latest and mean arrival of a group
 proc group_arrivals {group scene} {
-    global group_pins tile_offsets
+    global group_pins tile_offsets tile_mean_offset
     lassign [expr {$group eq "tiles" ? $tile_offsets($scene) : {0.0 0.0}}] early_offset late_offset
+    set mean_offset [expr {$group eq "tiles" ? $tile_mean_offset($scene) : 0.0}]
     set earliest ""
     set latest ""
     set sum 0.0
     foreach pin $group_pins($group) {
         lassign [clock_arrival $pin $scene] early late
+        set sum [expr {$sum + ($early + $late) / 2.0 + $mean_offset}]
         set early [expr {$early + $early_offset}]
         set late  [expr {$late + $late_offset}]
         if {$earliest eq "" || $early < $earliest} {
@@ -396,7 +421,6 @@ proc group_arrivals {group scene} {
         if {$latest eq "" || $late > $latest} {
             set latest $late
         }
-        set sum [expr {$sum + ($early + $late) / 2.0}]
     }
     return [list $earliest $latest [expr {$sum / [llength $group_pins($group)]}]]
 }
