@@ -95,6 +95,11 @@ R30     ``dmu``       B1 final, sign-off   -106.9    -         -4.2       1,394 
 R31     ``dmu``       final, 2 rounds      -22.4     -71       +2.6       1,394     81      82,481 (85%)
 R31     ``dmu``       round 1, derate      -301.4    -         -2.5       1,394     69      -
 R31     ``dmu``       final, 3 rounds      -27.0     -51       +3.3       1,394     87      -
+R33     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0         0       9,905 (53%)
+R33     ``dmu``       global route         -639.3    -16,580   -56.6      1,615     -       -
+R33     ``dmu``       detailed route, 7    -483.7    -         -20.4      1,615     93      -
+R33     ``dmu``       final, sign-off      -79.6     -659      +2.4       1,615     64      82,481 (85%)
+R33     ``dmu``       B1 final, sign-off   -79.3     -         -8.4       1,615     9       82,481 (85%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The

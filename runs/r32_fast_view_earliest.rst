@@ -58,3 +58,14 @@ is the same in both, from ``u_tile1/head_value[50]`` into
 191.4 ps with R30's view and 184.4 ps with the lowered one. About 4 ps of
 the gap to the flat timing remain. The top's repairs after the tree and on
 the routed database now see these misses.
+
+4 Run
+=====
+
+A ``make signoff`` of ``04c37c9`` started at 03:01 in a separate clone
+whose build folder held the tile's stages of the earlier runs. The tile's
+stages were taken from that folder and its views written afresh; the top
+ran again from its floorplan, since its stages' keys hold the views. The
+run was stopped in the top's detailed route, once the clock arrivals of
+R33 had been measured, and R33 took its place. No figure of it is
+recorded.

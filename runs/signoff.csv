@@ -1,34 +1,34 @@
 name,figure,value
 dmu,bench_hit_latency_cycles,12
 dmu,bench_rows_per_cycle,0.9982
-dmu,cell_area_um2,3999.72
+dmu,cell_area_um2,4008.39
 dmu,core_area_um2,97082.1
 dmu,die_area_um2,97418.9
 dmu,excepted_endpoints,8
 dmu,exceptions,6
-dmu,hold_slack_ns,-0.004235
+dmu,hold_slack_ns,0.002412
 dmu,max_delays_ns,10.943
 dmu,period_ns,0.943
-dmu,power_mw,199.458
-dmu,setup_slack_ns,-0.106866
+dmu,power_mw,199.441
+dmu,setup_slack_ns,-0.079574
 dmu,synth_cells,22580
 dmu,timed_endpoints,27660
-dmu,wire_length_um,614122
+dmu,wire_length_um,607535
 dmu_b1,bench_hit_latency_cycles,12
 dmu_b1,bench_rows_per_cycle,0.9982
-dmu_b1,cell_area_um2,3999.72
+dmu_b1,cell_area_um2,4008.39
 dmu_b1,core_area_um2,97082.1
 dmu_b1,die_area_um2,97418.9
 dmu_b1,excepted_endpoints,8
 dmu_b1,exceptions,6
-dmu_b1,hold_slack_ns,-0.004249
+dmu_b1,hold_slack_ns,-0.00836
 dmu_b1,max_delays_ns,10.943
 dmu_b1,period_ns,0.943
-dmu_b1,power_mw,199.454
-dmu_b1,setup_slack_ns,-0.106918
+dmu_b1,power_mw,199.439
+dmu_b1,setup_slack_ns,-0.079263
 dmu_b1,synth_cells,22549
 dmu_b1,timed_endpoints,27666
-dmu_b1,wire_length_um,614955
+dmu_b1,wire_length_um,608421
 dmu_tile,bench_hit_latency_cycles,5
 dmu_tile,bench_rows_per_cycle,1
 dmu_tile,cell_area_um2,4064.09

@@ -11,8 +11,7 @@ crossbars, packer, output FIFO, load path and AXI4-Lite registers.
 
 ![Routed top level: four tiles, the centre cross and the FIFO column on the east edge](doc/images/dmu_routed.png)
 
-The picture shows the routed top of runs record R29 (commit `67749bb`),
-which R30 repeated to the last digit,
+The picture shows the routed top of runs record R33 (commit `5819bc3`),
 tiles included, drawn by `make layout-picture`
 (`scripts/layout_picture.py`). The top routes east
 to west over the tiles on M6 and north to south on M7, which covers most of
@@ -83,9 +82,9 @@ build folder, in 3 hours and 28 minutes. It repeated R29 to the last digit
 at both levels and revisions, and wrote the hand-off views of this flow.
 Of its 26 steps, 23 passed; the flat timing and the release runs of both
 top revisions failed on the open items. The tile gives SIGNOFF PASS at A0
-and B1, with `--release` too, and the top SIGNOFF OPEN at A0 and B1. The
-figures below are R30's. Release 1.0 remains commit `fd89578`, and
-`doc/integration.rst` is release 1.0's.
+and B1, with `--release` too, and the top SIGNOFF OPEN at A0 and B1.
+Release 1.0 remains commit `fd89578`, and its hand-off views are release
+1.0's.
 
 Since R30 (runs record R31): the top's repair on the routed database runs
 in two rounds, the second on the extracted result of the first, so that
@@ -95,9 +94,30 @@ reads setup -22.4 ps (R30: -106.9 ps), 67 slew misses (102), no
 capacitance miss, the port budget of `scan_out[19]` and hold met,
 `m_rows_tready` at -20.2 ps (slow; -77.4 ps in R30), 81 router violations (125), 8 DRC markers (10) and 18 LVS
 shorts (20); flat hold is -7.8 ps (-15.6 ps). The top is still SIGNOFF
-OPEN on routing, DRC, LVS, setup and slew. A `make signoff` of this flow
-has not been run: R31a's second round ran on six threads on a copy of
-R30's build, and `make signoff` runs it on twelve.
+OPEN on routing, DRC, LVS, setup and slew. R31a's second round ran on six
+threads on a copy of R30's build; R33 below is the first `make signoff`
+with two rounds, on twelve.
+
+Since R31 (runs records R32 and R33): the tile's timing views and the top's
+clock balance were the cause of the flat hold misses. OpenROAD's model
+writer gives each output of the tile one clock-to-output arc, from the
+latest nominal arrival, so the top read hold from the tiles' outputs about
+7 ps better than flat; the fast view's tables are now lowered to the
+earliest arrival (R32). The top's tree balanced its registers against the
+midpoint of the tiles' earliest and latest registers, 10.5 ps after their
+mean, and after routing the top's registers sat 27.6 ps after the tiles';
+the views' session now writes the tile's mean insertion, and the top
+balances against it (R33). R33 is the `make signoff` of commit `5819bc3`,
+run in a clone with a clean tree whose build folder held the tile's stages
+of the earlier runs, with the top built from its floorplan and the repair
+in two rounds. The tile repeats its SIGNOFF PASS at A0 and B1. The top,
+still SIGNOFF OPEN, reads setup -79.6 ps (R30: -106.9 ps), hold met
+(-4.2 ps), 32 slew misses (102) and no capacitance miss (1), 64 router
+violations (125), 7 DRC markers (10) and 14 LVS shorts (20); flat hold is
+-0.9 ps at the fast corner (-15.6 ps) and +5.7 ps at the slow one
+(-10.5 ps), and flat clk skew 61.9 ps. The balance costs the tiles'
+`head_valid` paths into the packer, now -73.0 ps. The top's figures below
+are R33's.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -161,23 +181,22 @@ Closed at this revision:
   with their timing views written one corner a session.
 
 Open at this revision. The table lists each miss with its best figure,
-the attempts made on it and what limits it (figures of R29 unless named,
-which the clean run R30 repeated to the last digit).
+the attempts made on it and what limits it (figures of R33 unless named).
+The top's hold, the port budgets of `scan_out[19]` and `m_rows_tready`,
+the capacitance limit and the flat hold at the slow corner, open in R30,
+pass in R33.
 
 | Miss | Best figure | Attempts | What limits it |
 |---|---|---|---|
-| Top router violations, DRC, LVS | 95 violations, 5 DRC markers, 14 LVS shorts after the repair (R24, R27); 125, 10 and 20 in R29 and R30; 81, 8 and 18 after two repair rounds (R31a); the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26), and 69, 5 and 14 on R29's top | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
-| Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
-| Top setup after the repair | -22.4 ps at 4 endpoints after two repair rounds (R31a); -32.4 ps before the repair and -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed), a third round (R31c: -27.0 ps with 87 router violations) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11190` drove 78.4 fF of detoured wire into `row_data[460]`; after the second round its own `wire11334` drives 66.4 fF) |
-| Top slew and capacitance | 67 slew misses up to 0.646 ns and no capacitance miss (R31a); 102 and one in R29 and R30; 21 slew misses in trial R29c | as for setup | the same detoured nets |
-| Top hold | met after two repair rounds (R31a); -4.2 ps at 73 endpoints, from `u_tile1/head_value[50]` into the north-east head buffer (R29, R30); -2.0 ps at one endpoint in R27 | a repair margin of 13 ps (R20), 3 ps (R24, R29), a second repair round (R31a) | the repair's own estimate ends at +3.0 ps, and its changed nets carry no parasitics in that session (EST-0027) |
-| Flat hold | -7.8 ps fast and -11.4 ps slow after two repair rounds (R31a); -15.6 ps (R29, R30); -4.7 ps (R24, R27) | 13 ps of hold margin in the top's repair (R20, R24), the tile's views derated early by 0.90 in the repair (R31b: 546 cells placed in the first round and setup -301.4 ps, stopped), a second repair round (R31a) | the tile's fast view reads about 11 ps slower than its cells flat (R20): it gives `head_value[50]` 199.1 ps from `clk`, close to the late path's delay, against 180.5 ps on the tile's early path, and the top derates the view by only 5% (R30) |
-| `scan_out[19]` in the functional mode | met after two repair rounds (R31a); -8.4 ps (R29, R30); -104.7 ps in R27 | detoured clock nets routed straight (R29), a second repair round (R31a) | the tile's scan-out arc (348 ps at the typical corner in R27, the tile's last chain flop driving its pin); R29's slow path was not read in detail |
-| `m_rows_tready` to the output stage's read pointer | -20.2 ps slow by sign-off and met at the typical corner after two repair rounds (R31a); -77.4 ps slow and -3.0 ps typical by sign-off (R30); -262.1 ps slow in R24 | detoured clock nets routed straight (R29), a second repair round (R31a) | the placement buffer `place5542` drives net `net5539`, which the global route took over 253.6 um (148.0 um on M7) for pins 130 um apart, in R27 and R29 alike |
+| Top router violations, DRC, LVS | 64 violations, 7 DRC markers, 14 LVS shorts after two repair rounds (R33); 95, 5 and 14 after one round (R24, R27); 125, 10 and 20 in R29 and R30; the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26) | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
+| Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) in R30; 1,615 in R33 | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
+| Top setup after the repair | -79.6 ps at 17 endpoints after two repair rounds (R33); -22.4 ps at 4 endpoints in trial R31a on R30's build; -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed), a third round (R31c: -27.0 ps with 87 router violations) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (in R33 `wire11146` of the first round drives 29.1 fF at 146.8 ps of slew towards `scan_out[25]`); and since the balance of R33 the tiles' `head_valid` paths into `u_packer.reserved` launch about 27 ps later against the top, -73.0 ps at 15 endpoints |
+| Top slew | 32 slew misses up to 0.462 ns at the slow corner (R33); 67 in trial R31a, 102 in R29 and R30 | as for setup | nets in the east arm's box and nets that the repair routed again round the overflow |
+| Flat hold | -0.9 ps at one path, fast (R33); -7.8 ps fast and -11.4 ps slow in trial R31a; -15.6 ps (R29, R30) | 13 ps of hold margin in the top's repair (R20, R24), the tile's views derated early by 0.90 in the repair (R31b: 546 cells placed and setup -301.4 ps, stopped), a second repair round (R31a), the fast view at the earliest clock-to-output (R32) and the balance against the tiles' mean insertion (R33), both committed | the path from `u_tile3/head_value_reg[34]` into the head buffer on the south-east tap, among the latest of the top's taps |
 
-Flat clk skew, 116.0 ps in R27, is 66.6 ps in R29 and meets its 100 ps
-target. The setup, slew and capacitance misses share one cause, the
-repair's rerouting. Trial R29c confirmed it again: with the repair's
+Flat clk skew, 116.0 ps in R27, is 66.6 ps in R29 and 61.9 ps in R33, and
+meets its 100 ps target. The setup and slew misses share one cause, the
+repair's rerouting, beside the tiles' `head_valid` paths of R33. Trial R29c confirmed it again: with the repair's
 detoured nets given their pins' box, setup after the repair was -5.4 ps and
 21 slew misses remained, but the router left 410 violations in the east
 arm's box, so the committed flow keeps the routed guides. The B1 top's hold
@@ -189,36 +208,39 @@ them.
 
 The table compares the requirements' targets with the measured results.
 "Bench" is the sign-off command's bench check on the workload run; R01 to
-R30 are the records in `runs/`. Timing is at the slow corner with 5% derates
+R33 are the records in `runs/`. Timing is at the slow corner with 5% derates
 and 30 ps of setup uncertainty, and hold at the fast corner.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload (R30) |
-| Hit latency | at most 12 cycles | 12 | bench, workload (R30) |
-| Core clock | 943 ps | tile +6.7 ps, B1 tile +6.7 ps, both SIGNOFF PASS; top -32.4 ps routed before repair, -106.9 ps after it, flat -106.9 ps; B1 top -106.9 ps (R30) | sign-off, flat-timing |
-| Hold | 8 ps uncertainty | tile +4.9 ps, B1 tile +4.5 ps; top -9.7 ps before repair, -4.2 ps after it, flat -15.6 ps (fast) and -10.5 ps (slow); B1 top -4.2 ps (R30) | sign-off, flat-timing |
-| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 8.4 ps at scan_out[19] in functional mode, and by 3.0 ps at the typical corner from m_rows_tready (R30) | sign-off |
-| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 400.2 to 466.8 ps, skew 66.6 ps; ctl_clk 410.9 to 420.4 ps, skew 9.6 ps; port skew passes (R30) | flat-timing, sign-off |
-| Modes | func, shift at 100 MHz | tile passes both; top shift setup and slow hold pass, fast hold -4.2 ps (R30) | sign-off |
-| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R30) | flow, sign-off, design-targets |
-| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um | floorplan check, sign-off goals (R30) |
-| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI, R30 |
-| SLVT share | at most 32% of cells | tile 9.9%, top 6.4% (R30) | design-targets |
-| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.88% and 1.00% (R30) | sign-off, ir-sum |
-| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.17%, 28.1 um (R30) | design-targets |
-| Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R27, repeated in R30) | sign-off |
-| Top cells | about 16,000 | 22,127 logic cells, 29,320 in all after repair (R30) | flow |
-| Top routing | no overflow, no violations | overflow 1,394; 186 router violations after seven passes, 125 after repair; 10 DRC markers, 20 LVS shorts; B1 top 69 violations, 5 DRC markers, 14 LVS shorts (R30) | flow, sign-off |
+| Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload (R33) |
+| Hit latency | at most 12 cycles | 12 | bench, workload (R33) |
+| Core clock | 943 ps | tile +6.7 ps, B1 tile +6.7 ps, both SIGNOFF PASS; top -483.7 ps routed before repair (one detoured reset wire), -79.6 ps after two repair rounds, flat -76.5 ps; B1 top -79.3 ps (R33) | sign-off, flat-timing |
+| Hold | 8 ps uncertainty | tile +4.9 ps, B1 tile +4.5 ps; top -20.4 ps before repair, +2.4 ps after it, flat -0.9 ps (fast) and +5.7 ps (slow); B1 top -8.4 ps at change 2's flop (R33) | sign-off, flat-timing |
+| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 79.6 ps at scan_out[25] in functional mode, through the repair's detoured wire buffers; m_rows_tready and scan_out[19] pass (R33) | sign-off |
+| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 441.9 to 503.7 ps, skew 61.9 ps; ctl_clk 408.9 to 418.6 ps, skew 9.7 ps; port skew passes (R33) | flat-timing, sign-off |
+| Modes | func, shift at 100 MHz | tile passes both; top shift passes at sign-off, flat shift fast hold -0.9 ps (R33) | sign-off, flat-timing |
+| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R33) | flow, sign-off, design-targets |
+| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um | floorplan check, sign-off goals (R33) |
+| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI, R33 |
+| SLVT share | at most 32% of cells | tile 9.9%, top 6.4% (R33) | design-targets |
+| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.87% and 1.00% (R33) | sign-off, ir-sum |
+| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.16%, 28.1 um (R33) | design-targets |
+| Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R27, repeated in R33) | sign-off |
+| Top cells | about 16,000 | 22,127 logic cells, 29,417 in all after repair (R33) | flow |
+| Top routing | no overflow, no violations | overflow 1,615; 93 router violations after seven passes, 64 after repair; 7 DRC markers, 14 LVS shorts; B1 top 9 violations, 6 DRC markers, 3 LVS shorts (R33) | flow, sign-off |
 | B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 26 cells (23 gates, 3 flops) | eco-gates |
-| B1 respin | metal only, signed off | no cell added, moved or resized at either level, XOR on metal and via only (9 layers in the tile, 13 at the top); tile SIGNOFF PASS, top SIGNOFF OPEN (R30) | sign-off, xor |
+| B1 respin | metal only, signed off | no cell added, moved or resized at either level, XOR on metal and via only (9 layers in the tile, 13 at the top); tile SIGNOFF PASS, top SIGNOFF OPEN (R33) | sign-off, xor |
 
-Every figure in the table comes from R30, the `make signoff` run of commit
-`23cf51f` in a checkout with a clean tree and an empty build folder, which
-repeated R29 to the last digit. Release 1.0's figures are those of R27, and
-earlier figures stand in the records R01 to R29. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
+Every figure in the table comes from R33, the `make signoff` run of commit
+`5819bc3` in a clone with a clean tree, whose build folder held the tile's
+stages of the earlier runs, so that the tile's layout was taken from the
+folder and its views, the top and every sign-off step ran afresh. The last
+run from an empty build folder is R30, of commit `23cf51f`, whose tile
+R33 repeats to the last digit. Release 1.0's figures are those of R27, and
+earlier figures stand in the records R01 to R32. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16` and `e0a159a` with an empty HOME: 15 steps
+`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16`, `e0a159a`, `32be798`, `073e6ae` and `5819bc3` with an empty HOME: 15 steps
 in 13 to 39 minutes, each beside one to three layout or sign-off runs on the same
 machine.
 
