@@ -100,6 +100,7 @@ R33     ``dmu``       global route         -639.3    -16,580   -56.6      1,615 
 R33     ``dmu``       detailed route, 7    -483.7    -         -20.4      1,615     93      -
 R33     ``dmu``       final, sign-off      -79.6     -659      +2.4       1,615     64      82,481 (85%)
 R33     ``dmu``       B1 final, sign-off   -79.3     -         -8.4       1,615     9       82,481 (85%)
+R34     ``dmu``       final, sizing round  -70.7     -509      +3.0       1,615     12      -
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -142,6 +143,7 @@ The records are:
 - R31, top repair in two rounds (R31a, committed) and with the tiles' views derated for hold (R31b, stopped), and a third round (R31c) (``r31_top_repair_rounds.rst``)
 - R32, the tile's fast view at the earliest clock-to-output, and the top timed with it (``r32_fast_view_earliest.rst``)
 - R33, the top's clock balanced against the tiles' mean insertion (``r33_top_balance_tile_mean.rst``)
+- R34, top repair whose last round only resizes, a trial on R33's first round (``r34_top_last_round_sizing.rst``)
 
 RTL freeze
 ==========

@@ -66,6 +66,7 @@ if {$eco_step eq "repair"} {
     set pad_access_cells      0
     set replace_detour_guides 0
     set detour_span_layers    {}
+    set last_round_sizing     0
     if {[file exists flow/$level/settings_eco.tcl]} {
         source flow/$level/settings_eco.tcl
     }
@@ -114,7 +115,17 @@ if {$eco_step eq "repair"} {
     # Slew and load first, since the timing repairs read the new drivers.
     # They are repaired to a tenth inside the library's limits, as the new
     # buffers' wires are only estimated.
-    if {$slew_before > 0 || $cap_before > 0} {
+    # A level may have its last round of several only resize, swap pins and
+    # threshold flavours, since a buffer that it adds drives a net that its
+    # own incremental route may detour, and no later round sees that wire.
+    set sizing_only [expr {$last_round_sizing && [info exists eco_rounds] && $eco_rounds > 1
+                           && $eco_round == $eco_rounds}]
+    set setup_moves {}
+    if {$sizing_only} {
+        set setup_moves {-skip_buffering -skip_gate_cloning}
+        puts "6_2_eco: round $eco_round resizes only"
+    }
+    if {!$sizing_only && ($slew_before > 0 || $cap_before > 0)} {
         repair_design -slew_margin 10 -cap_margin 10 -verbose
     }
     if {$setup_before < $eco_setup_margin_ps} {
@@ -122,6 +133,7 @@ if {$eco_step eq "repair"} {
         repair_timing -setup \
             -setup_margin        $eco_setup_margin_ps \
             -skip_buffer_removal \
+            {*}$setup_moves \
             -verbose
         unset_case_analysis [get_ports scan_en]
     }

@@ -34,3 +34,11 @@ set detour_span_layers    {M5 M6 M7}
 # placed 147 cells, routed 283 nets again and took setup to -22.4 ps, hold
 # to +2.6 ps and the router's violations from 125 to 81 (trial R31a).
 set eco_rounds 2
+
+# The last round may only resize, swap pins and swap threshold flavours
+# (last_round_sizing), so that it adds no net for its own route to detour.
+# On R33's first round that left 12 router violations instead of 62 and
+# setup at -70.7 ps instead of -81.6 ps, but 72 slew misses instead of 32,
+# since the first round's detoured nets kept their slew (runs record R34).
+# The trade is not settled, so the setting stays off.
+set last_round_sizing 0
