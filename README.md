@@ -240,8 +240,8 @@ run from an empty build folder is R30, of commit `23cf51f`, whose tile
 R33 repeats to the last digit. Release 1.0's figures are those of R27, and
 earlier figures stand in the records R01 to R32. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
 `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16`, `e0a159a`, `32be798`, `073e6ae` and `5819bc3` with an empty HOME: 15 steps
-in 13 to 39 minutes, each beside one to three layout or sign-off runs on the same
+`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16`, `e0a159a`, `32be798`, `073e6ae`, `5819bc3` and `cee1b9d` with an empty HOME: 15 steps
+in 12 to 39 minutes, each beside one to three layout or sign-off runs on the same
 machine.
 
 ## Building and testing
