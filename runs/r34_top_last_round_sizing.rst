@@ -72,4 +72,13 @@ detours left.
 - The slew misses need buffers or larger drivers on the detoured nets;
   without the slew repair they stay. The trade is not settled, so the
   setting is not committed and ``make signoff`` keeps R33's rounds.
+- The spot of ten violations lies under one of the grid's M5 strap pairs,
+  VSS at x 185.31 to 185.43 um and VDD at x 185.50 to 185.62 um, which
+  runs from y 151.2 to 160.9 um across the east arm and drops a via stack
+  from M2 to M5 on every row, with an M7 VSS strap at x 185.79 to
+  185.95 um beside it (read from the trial's database). Seventeen cells of
+  the packer's second stage, OA211x2 and AO21x1 among them, stand under
+  it in 1.4 um by 2.4 um. R33's router violations, DRC markers and shorts
+  lie at the same x. Keeping that strap's via stacks or the cells out of
+  the box is the next attempt on the routing miss.
 - No sign-off run, DRC or LVS was made on the trial's database.

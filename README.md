@@ -188,7 +188,7 @@ pass in R33.
 
 | Miss | Best figure | Attempts | What limits it |
 |---|---|---|---|
-| Top router violations, DRC, LVS | 64 violations, 7 DRC markers, 14 LVS shorts after two repair rounds (R33); 95, 5 and 14 after one round (R24, R27); 125, 10 and 20 in R29 and R30; the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26) | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23); a last repair round that only resizes left 12 violations, ten of them in one spot of 0.5 um by 1.5 um (trial R34, not committed) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um) |
+| Top router violations, DRC, LVS | 64 violations, 7 DRC markers, 14 LVS shorts after two repair rounds (R33); 95, 5 and 14 after one round (R24, R27); 125, 10 and 20 in R29 and R30; the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26) | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23); a last repair round that only resizes left 12 violations, ten of them in one spot of 0.5 um by 1.5 um (trial R34, not committed) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um), under one of the grid's M5 strap pairs (x 185.3 to 185.7 um) with a via stack from M2 to M5 on every row (R34) |
 | Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) in R30; 1,615 in R33 | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
 | Top setup after the repair | -79.6 ps at 17 endpoints after two repair rounds (R33); -22.4 ps at 4 endpoints in trial R31a on R30's build; -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed), a third round (R31c: -27.0 ps with 87 router violations), a last round that only resizes (trial R34 on R33's first round: -70.7 ps in the flow's own timing, 12 router violations, but 72 slew misses against 32; not committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (in R33 `wire11146` of the first round drives 29.1 fF at 146.8 ps of slew towards `scan_out[25]`); and since the balance of R33 the tiles' `head_valid` paths into `u_packer.reserved` launch about 27 ps later against the top, -73.0 ps at 15 endpoints |
 | Top slew | 32 slew misses up to 0.462 ns at the slow corner (R33); 67 in trial R31a, 102 in R29 and R30 | as for setup | nets in the east arm's box and nets that the repair routed again round the overflow |
