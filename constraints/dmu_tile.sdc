@@ -50,8 +50,9 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Every port is registered on both sides of the boundary. The top spends 40%
-# of the period on its flop and the channel wire of up to about 200 um with
-# repeaters, so inputs arrive 377 ps into the period and outputs must leave
+# of the period on the channel wire of up to about 200 um with repeaters and
+# on its logic ahead of its flop, which for head_valid is the packer's pop
+# decision, so inputs arrive 377 ps into the period and outputs must leave
 # the tile by 566 ps.
 source /opt/signoff/sdc.tcl
 set boundary         [at_mean_arrival clk]

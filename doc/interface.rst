@@ -183,7 +183,9 @@ load's last beat, and counts up by one per beat within a query, wrapping at
 with the data stable, until ``m_rows_tready`` is high. Rows wait in a 64-row
 FIFO and a two-entry output stage. While ``m_rows_tready`` is low, rows
 collect there, and the input stops accepting code beats once ``ROB_DEPTH``
-rows are in flight. No row is dropped.
+rows are in flight. No row is dropped. With ``m_rows_tready`` held low from an
+empty block, the block accepts 78 code beats (64 in the FIFO, two in the
+output stage and ``ROB_DEPTH`` in flight).
 
 2.4 Rate and latency
 --------------------
@@ -317,7 +319,7 @@ all of the following hold:
 * no beat with ``s_codes_tlast`` was accepted at edge n
 * no load is active after edge n, a load being active from the edge that takes
   it to the edge that accepts its last beat
-* a query is open after edge n, or ``CONTROL.ENABLE`` was 1 in cycle n
+* a query is open after edge n, or ``CONTROL.ENABLE`` was 1 in cycle n-1
   (section 6)
 * fewer than ``ROB_DEPTH`` rows are in flight after edge n (section 5.3)
 
@@ -336,13 +338,13 @@ waits, and is taken at the edge after the query's last beat, where
 
 ``s_load_tready`` is high in cycle n+1 exactly when all of the following hold:
 
-* the core domain is out of reset in cycles n and n+1
+* the core domain is out of reset in cycles n-1, n and n+1
 * the load is active after edge n and its last beat was not accepted at edge n
 * no row was in flight after edge n-1
 * no tile's ``fill_pending`` was high in cycle n-1
 
 On an idle block the first beat of a load can be accepted at the edge after
-the take. After a query whose last row hit in all four lanes, with its last
+the take, except after a take at edge B+3 (section 7.2). After a query whose last row hit in all four lanes, with its last
 beat accepted at edge T, the load is taken at edge T+1 and its first beat can
 be accepted at edge T+9. Misses in flight and pending fills delay it further.
 ``s_load_tready`` is low while the core domain is in reset, and loads do not
@@ -358,6 +360,8 @@ A row is in flight from the edge that accepts its code beat until the edge
 after the one at which the packer takes its four values. For a row whose four
 lookups hit on an idle block, counting the accepting edge as edge 0, that is
 edge 7. ``s_codes_tready`` is low while ``ROB_DEPTH`` rows are in flight.
+While ``m_rows_tready`` stays high from a cycle in which the block holds no
+row, each row leaves flight five edges before its handshake.
 
 Each accepted code beat takes the next reorder slot. The slot is a running
 count of the beats accepted since the core reset, modulo ``ROB_DEPTH``. It is
@@ -416,9 +420,9 @@ the control domain running.
   output stage.
 * The reorder buffers, queues, head buffers and packer are emptied, every cache
   valid bit is cleared and every fill is dropped.
-* A load in progress is cut short, and the dictionary is undefined until a
-  complete load has been accepted. Without a load in progress the dictionary
-  is kept, because the SRAM contents are not reset.
+* A load in progress is cut short. Every beat that it accepted is written,
+  and every other word keeps its contents. Without a load in progress the
+  dictionary is kept, because the SRAM contents are not reset.
 * ROW_COUNT, MISS_COUNT, the reorder slot count and the base copies return to
   0, and the block is between queries.
 * CONTROL and BASE0 to BASE3 keep their values, and AXI4-Lite transactions
@@ -426,11 +430,12 @@ the control domain running.
 
 With ENABLE still set, the first code beat after the reset can be accepted at
 edge B+4. A load presented in cycle B+3 is taken at edge B+3, because no code
-beat can be accepted there.
+beat can be accepted there, and its first beat can be accepted at edge B+5.
 
 A read accepted at a ``ctl_clk`` edge from A+4 until the core domain leaves
-reset returns 0 from STATUS, FIFO_LEVEL, ROW_COUNT and MISS_COUNT, because
-those registers are cleared at edge A+3 (section 8.2).
+reset returns 0 from FIFO_LEVEL, ROW_COUNT, MISS_COUNT and STATUS bits 2 to 0,
+because those registers are cleared at edge A+3 (section 8.2); in B1, STATUS
+bit 8 keeps its value (section 9.2).
 
 7.3 Control reset
 -----------------
@@ -440,8 +445,8 @@ While the control domain is in reset, ``s_axil_awready``, ``s_axil_wready``,
 transaction in progress is dropped without a response. A control reset alone
 returns CONTROL and BASE0 to BASE3 to 0. The base copies and the rows in
 flight are untouched, and a query in progress runs to its last beat with its
-copies. With ENABLE at 0, no new query starts until firmware has written the
-bases and set ENABLE again. Loads are still taken between queries.
+copies. With ENABLE at 0, no new query starts until ENABLE is set again, and the
+bases are 0 until firmware writes them. Loads are still taken between queries.
 
 If ``ctl_rst_n`` is first sampled high at ``ctl_clk`` edge B, a write whose
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are held high across the release sees
@@ -506,7 +511,9 @@ in both output entries, and excludes the packer's three stages and the rows
 still in the tiles, which gives a range of 0 to 66. It is computed from the
 registers as they stood after the previous ``clk`` edge, so a read at edge m
 gives the level after edge m-2. BUSY is registered from the rows in flight,
-the packer stages and FIFO_LEVEL, one ``clk`` edge after them.
+the packer stages and FIFO_LEVEL, one ``clk`` edge after them. Outside a core
+reset, BUSY after edge x is 1 exactly when a row accepted by edge x-1 has not
+been handed over by edge x-2.
 
 ROW_COUNT and MISS_COUNT count registered events, so each lags by one more
 ``clk`` cycle. A read at edge m gives ROW_COUNT including every handshake on

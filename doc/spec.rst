@@ -137,9 +137,9 @@ Edge  Register                                              Location
 
 No edge is spare, and a row whose lookups hit on an idle block completes its
 handshake at edge 12, the limit. The prefix sum was first placed at edge 6. It
-sits at edge 7 beside the first half of the shifter, so that edge 6 only
-registers the values and lengths taken from the head buffers, and the
-latency is unchanged. Every tile port is registered inside the tile. Edges 1
+sits at edge 7 beside the first half of the shifter, so that edge 6
+registers the values and lengths taken from the head buffers and the pop
+decision taken from ``head_valid``, and the latency is unchanged. Every tile port is registered inside the tile. Edges 1
 and 5 sit at the tile's interface pins, and no path crosses the tile boundary
 without a register on both sides.
 

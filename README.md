@@ -115,9 +115,11 @@ still SIGNOFF OPEN, reads setup -79.6 ps (R30: -106.9 ps), hold met
 (-4.2 ps), 32 slew misses (102) and no capacitance miss (1), 64 router
 violations (125), 7 DRC markers (10) and 14 LVS shorts (20); flat hold is
 -0.9 ps at the fast corner (-15.6 ps) and +5.7 ps at the slow one
-(-10.5 ps), and flat clk skew 61.9 ps. The balance costs the tiles'
-`head_valid` paths into the packer, now -73.0 ps. The top's figures below
-are R33's.
+(-10.5 ps), and flat clk skew 61.9 ps. The tiles' `head_valid` paths
+into the packer read -73.0 ps: the top takes `head_valid` from the tile
+output, after the crossing, straight into the packer's pop decision, of
+which the balance accounts for about 27 ps. The top's figures below are
+R33's.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -190,7 +192,7 @@ pass in R33.
 |---|---|---|---|
 | Top router violations, DRC, LVS | 64 violations, 7 DRC markers, 14 LVS shorts after two repair rounds (R33); 95, 5 and 14 after one round (R24, R27); 125, 10 and 20 in R29 and R30; the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26) | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23); a last repair round that only resizes left 12 violations, ten of them in one spot of 0.5 um by 1.5 um (trial R34, not committed) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um), under one of the grid's M5 strap pairs (x 185.3 to 185.7 um) with a via stack from M2 to M5 on every row (R34) |
 | Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) in R30; 1,615 in R33 | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
-| Top setup after the repair | -79.6 ps at 17 endpoints after two repair rounds (R33); -22.4 ps at 4 endpoints in trial R31a on R30's build; -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed), a third round (R31c: -27.0 ps with 87 router violations), a last round that only resizes (trial R34 on R33's first round: -70.7 ps in the flow's own timing, 12 router violations, but 72 slew misses against 32; not committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (in R33 `wire11146` of the first round drives 29.1 fF at 146.8 ps of slew towards `scan_out[25]`); and since the balance of R33 the tiles' `head_valid` paths into `u_packer.reserved` launch about 27 ps later against the top, -73.0 ps at 15 endpoints |
+| Top setup after the repair | -79.6 ps at 17 endpoints after two repair rounds (R33); -22.4 ps at 4 endpoints in trial R31a on R30's build; -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed), a third round (R31c: -27.0 ps with 87 router violations), a last round that only resizes (trial R34 on R33's first round: -70.7 ps in the flow's own timing, 12 router violations, but 72 slew misses against 32; not committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (in R33 `wire11146` of the first round drives 29.1 fF at 146.8 ps of slew towards `scan_out[25]`); and the tiles' `head_valid` paths into `u_packer.reserved`, -73.0 ps at 15 endpoints: behind the tile output and the crossing, the packer's pop decision (the head buffers' `available`, the four-lane AND with `room`, the reservation add and compare, and the head buffers' push, count, pointer and bypass updates) runs before a register; the balance against the tiles' mean insertion accounts for about 27 ps of it |
 | Top slew | 32 slew misses up to 0.462 ns at the slow corner (R33); 67 in trial R31a, 102 in R29 and R30 | as for setup | nets in the east arm's box and nets that the repair routed again round the overflow |
 | Flat hold | -0.9 ps at one path, fast (R33); -7.8 ps fast and -11.4 ps slow in trial R31a; -15.6 ps (R29, R30) | 13 ps of hold margin in the top's repair (R20, R24), the tile's views derated early by 0.90 in the repair (R31b: 546 cells placed and setup -301.4 ps, stopped), a second repair round (R31a), the fast view at the earliest clock-to-output (R32) and the balance against the tiles' mean insertion (R33), both committed | the path from `u_tile3/head_value_reg[34]` into the head buffer on the south-east tap, among the latest of the top's taps |
 
