@@ -41,8 +41,8 @@ signoff_step() {
 }
 
 # ---- Function --------------------------------------------------------------
-step tile-bench    signoff_step build/ci/tile-bench.run signoff/dmu_tile.toml \
-                   --only lock,design,bench --out "$OUT/ci-tile-bench"
+step tile-function signoff_step build/ci/tile-function.run signoff/dmu_tile.toml \
+                   --only lock,design,bench,coverage,mutants --out "$OUT/ci-tile-function"
 step top-function  signoff_step build/ci/top-function.run signoff/dmu.toml \
                    --only lock,design,bench,coverage,mutants --out "$OUT/ci-top-function"
 step units         make test-units test-units-fault

@@ -98,7 +98,8 @@ wait
 # The top's runs take most of an hour each, so its plain and release runs,
 # and those of its B1 revision, run side by side, each in its own folder.
 # The hand-off views of both revisions are written beside them once the B1
-# top is built.
+# top is built. Each revision is timed flat on its own netlists and
+# parasitics of both levels.
 # The plain runs of both revisions write runs/signoff.csv (--record). The
 # tile's release runs follow their plain runs and read the new figures; the
 # top's start beside their plain runs and read the figures committed before
@@ -117,6 +118,7 @@ after top-layout top-release signoff_step "$STEPS/top-release.run" signoff/dmu.t
     after top-b1-synth top-b1-scan make scan-shift LEVEL=dmu SCAN_DB=build/b1/dmu/6_final.odb \
         TILE_SCAN_DB=build/b1/dmu_tile/6_final.odb SCAN_BUILD=build/b1/dmu/scan
     after top-b1-synth reset-x-b1 make reset-x-b1 NETLIST="build/b1/dmu/6_final.v build/b1/dmu_tile/6_final.v"
+    after top-b1-synth flat-timing-b1 make -j3 flat-timing-b1
     wait
 ) &
 (

@@ -48,7 +48,8 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 
 # ---- Ports -------------------------------------------------------------------
 # Every tile port is registered on both sides of the boundary, and the top
-# spends 40% of the period on its flop and channel wire
+# spends 40% of the period on the channel wire and on its logic ahead of its
+# flop, which for head_valid is the packer's pop decision
 [[timing.port]]
 name      = "*"
 modes     = ["func", "shift"]

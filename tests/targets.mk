@@ -6,7 +6,7 @@ TARGETS_BUILD := build/targets
 TARGETS_STA   := sta -no_init -no_splash -exit -threads 1
 TARGETS_OR    := openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: flat-timing flat-timing-fault design-targets design-targets-fault ir-sum ir-sum-fault
+.PHONY: flat-timing flat-timing-b1 flat-timing-fault design-targets design-targets-fault ir-sum ir-sum-fault
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -54,6 +54,16 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).result)
 	    [ "$$status" = pass ] || failed=1; \
 	done; \
 	if [ $$failed = 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
+
+# Revision B1: the same sessions, insertion and skew on the B1 netlists and
+# parasitics of both levels, in a folder of their own
+FLAT_B1_DIR := $(TARGETS_BUILD)/flat_timing_b1
+FLAT_B1     := build/b1
+
+flat-timing-b1:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_B1_DIR) \
+	    FLAT_TOP_NETLIST=$(FLAT_B1)/dmu/6_final.v FLAT_TILE_NETLIST=$(FLAT_B1)/dmu_tile/6_final.v \
+	    FLAT_TOP_SPEF=$(FLAT_B1)/dmu/6_final.spef FLAT_TILE_SPEF=$(FLAT_B1)/dmu_tile/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Flat timing faults

@@ -278,6 +278,7 @@ ends with a line of passed and failed steps.
 | `make scan-shift LEVEL=x` | flush every scan chain of a level's netlist, through the tiles at the top |
 | `make design-targets` | SLVT share, spare cells and utilization of each level's final database |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, per mode and corner, with insertion and skew |
+| `make flat-timing-b1` | the same on the B1 netlists and parasitics of both levels |
 | `make ir-sum` | the two levels' IR drop added per rail, from the sign-off reports |
 | `make signoff` | every level to GDS, then the sign-off command and the own checks |
 | `make model` | Murphi models of the protocol (rumur), outside CI |
