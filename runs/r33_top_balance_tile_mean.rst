@@ -119,8 +119,10 @@ mode (-79.6 ps, 2 endpoints), from ``u_output_stage.entry_data[875]``
 through the first round's wire buffer ``wire11146`` (BUFx2, 29.1 fF,
 146.8 ps of slew) and the second round's ``wire11407``, and 15 endpoints
 from ``u_tile3/head_valid`` into ``u_packer.reserved`` (-73.0 ps). The
-second kind is the balance's cost: the tiles' registers now launch about
-27 ps later against the top's than in R30. The typical corner and every
+second kind runs from the tile output, after the crossing, straight into
+the packer's pop decision before a register; the balance accounts for
+about 27 ps of it, since the tiles' registers now launch that much later
+against the top's than in R30. The typical corner and every
 hold check pass, as do the port budgets of ``scan_out[19]`` and
 ``m_rows_tready``.
 
