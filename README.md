@@ -30,96 +30,33 @@ integration notes in `doc/integration.rst`, and the run records in `runs/`.
 
 ## Status
 
-Release 1.0 is commit `fd89578` and its `make signoff` run R27 (runs
-record R27), from a fresh clone with an empty build folder and an empty
-HOME. It delivers revisions A0 and B1 of both levels with their hand-off
-views. Platypus-DMU is **not signed off**: the tile signs off at both
-revisions, and the top at neither.
+Platypus-DMU is **not signed off**: the tile signs off at both revisions,
+and the top at neither. The figures in this README come from runs record
+R35 unless a row names another record; "Targets and results" says how R35
+was run and what it left out.
 
-- The tile gives **SIGNOFF PASS** at A0 and at B1, with `--release` too.
-  Setup +6.7 ps, hold +4.9 ps (B1 +4.5 ps), IR drop 0.43%.
-- The top gives SIGNOFF OPEN at A0 and at B1: every miss stands in
-  `signoff/pending` with its figure and cause, and both release runs fail
-  on them. The open items are listed below.
+- The tile gives **SIGNOFF PASS** at A0 and at B1, with `--release` too:
+  setup +6.7 ps, hold +4.9 ps (B1 +4.5 ps), IR drop 0.43%.
+- The top is open at A0 and at B1. `signoff/pending` holds one row for
+  each failing item of the sign-off command, with its figure and cause, so
+  that a miss that is not listed fails the run. The A0 rows are keyed from
+  the report of R35's A0 top run, and a run of the five failing checks on
+  them was started in R35. The B1 top, not run in R35, keeps R33's
+  figures, and its routing row stays keyed by the check until its next
+  run. The release runs fail on these items. Flat timing fails at A0 (row
+  `flat_timing`); B1 has not yet been timed flat.
 - B1 is a metal-only change at both levels: no cell added, moved or
   resized, the clock tree and placement frozen, the layout proved equal to
-  the patched RTL. Change 1 uses 12 spare cells in each bank, and change 2
-  uses 24 at the top (21 gates and 3 flops; 26 since R29, with the
-  inverter pair of review item E4). The XOR of B1 against A0
-  passes at both levels, with differences on 9 metal and via layers in the
-  tile and 13 at the top.
-- `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF
+  the patched RTL. Change 1 uses 12 spare cells in each bank and change 2
+  26 at the top (23 gates and 3 flops). The XOR of B1 against A0 passes at
+  both levels, with differences on 9 metal and via layers in the tile and
+  13 at the top.
+- `make handoff` writes GDS, LEF, Liberty at three corners, netlist, SPEF
   per corner and SDC per mode for each level and revision, in
   `build/handoff/A0` and `build/handoff/B1`, each with a `SHA256SUMS` list.
   `doc/integration.rst` tells chip integration how to use them.
-- R27 repeated R24 (A0) and R26 (B1 top) to the last digit. Of its 23
-  steps, 20 passed. The flat timing and the two release runs of the top
-  failed on the open items.
-- The B1 scan shift through every chain of both levels and the four-state
-  reset simulation of the B1 netlists were run on R27's build after it
-  ended and pass. `make signoff` runs them from the next commit on.
-
-Since release 1.0 (runs record R29, commit `67749bb`): the top's global
-route had sent the east arm's clock trunk round the centre cross's
-overflow (185.5 um of wire for pins 72.0 um apart), so the east arm's
-registers read about 70 ps late after routing, hold after routing fell to
--51.9 ps, and the repair's 701 hold buffers were routed round the same
-overflow. Detoured clock nets now get their pins' box as guide on M5 to M7
-and run straight on M6. On R27's clock tree, rebuilt from global route, the
-top's sign-off run gives setup -106.9 ps (R27: -459.3 ps), 102 slew misses
-(220), hold -4.2 ps (-2.0 ps), 125 router violations (95), 10 DRC markers
-(5) and 20 LVS shorts (14), still SIGNOFF OPEN; flat clk skew is 66.6 ps
-and meets 100 ps (116.0 ps), while flat hold reads -15.6 ps (-4.7 ps).
-Change 2 of B1 now takes the clear into its delayed flop through two spare
-inverters (review item E4, 26 cells): the B1 top built on R29's top has
-no hold miss left at that flop, passes its XOR, frozen table, equivalence
-and goals, and is SIGNOFF OPEN on A0's items. R29 is not a `make signoff` from a clean
-checkout: its top was built from global route on a copy of R27's build.
-
-R30 (runs record R30) is the `make signoff` of commit `23cf51f`, run in a
-checkout with a clean tree on a newly installed machine with an empty
-build folder, in 3 hours and 28 minutes. It repeated R29 to the last digit
-at both levels and revisions, and wrote the hand-off views of this flow.
-Of its 26 steps, 23 passed; the flat timing and the release runs of both
-top revisions failed on the open items. The tile gives SIGNOFF PASS at A0
-and B1, with `--release` too, and the top SIGNOFF OPEN at A0 and B1.
-Release 1.0 remains commit `fd89578`, and its hand-off views are release
-1.0's.
-
-Since R30 (runs record R31): the top's repair on the routed database runs
-in two rounds, the second on the extracted result of the first, so that
-it sees the wires that the first round's incremental route detoured. In
-trial R31a, a second round on R30's repaired top, the sign-off command
-reads setup -22.4 ps (R30: -106.9 ps), 67 slew misses (102), no
-capacitance miss, the port budget of `scan_out[19]` and hold met,
-`m_rows_tready` at -20.2 ps (slow; -77.4 ps in R30), 81 router violations (125), 8 DRC markers (10) and 18 LVS
-shorts (20); flat hold is -7.8 ps (-15.6 ps). The top is still SIGNOFF
-OPEN on routing, DRC, LVS, setup and slew. R31a's second round ran on six
-threads on a copy of R30's build; R33 below is the first `make signoff`
-with two rounds, on twelve.
-
-Since R31 (runs records R32 and R33): the tile's timing views and the top's
-clock balance were the cause of the flat hold misses. OpenROAD's model
-writer gives each output of the tile one clock-to-output arc, from the
-latest nominal arrival, so the top read hold from the tiles' outputs about
-7 ps better than flat; the fast view's tables are now lowered to the
-earliest arrival (R32). The top's tree balanced its registers against the
-midpoint of the tiles' earliest and latest registers, 10.5 ps after their
-mean, and after routing the top's registers sat 27.6 ps after the tiles';
-the views' session now writes the tile's mean insertion, and the top
-balances against it (R33). R33 is the `make signoff` of commit `5819bc3`,
-run in a clone with a clean tree whose build folder held the tile's stages
-of the earlier runs, with the top built from its floorplan and the repair
-in two rounds. The tile repeats its SIGNOFF PASS at A0 and B1. The top,
-still SIGNOFF OPEN, reads setup -79.6 ps (R30: -106.9 ps), hold met
-(-4.2 ps), 32 slew misses (102) and no capacitance miss (1), 64 router
-violations (125), 7 DRC markers (10) and 14 LVS shorts (20); flat hold is
--0.9 ps at the fast corner (-15.6 ps) and +5.7 ps at the slow one
-(-10.5 ps), and flat clk skew 61.9 ps. The tiles' `head_valid` paths
-into the packer read -73.0 ps: the top takes `head_valid` from the tile
-output, after the crossing, straight into the packer's pop decision, of
-which the balance accounts for about 27 ps. The top's figures below are
-R33's.
+- Release 1.0 is commit `fd89578` and its `make signoff` run R27, and its
+  hand-off views are release 1.0's.
 
 The RTL is frozen at commit `0f5356c`. The tile is drawn as a 138.24 um
 square die (137.16 um core) at 53% utilization after its clock tree, and the
@@ -140,14 +77,15 @@ Closed at this revision:
   survivor changes a register that no output reads while it differs. The
   top's bench catches 30 of 30 and 18 of 20, whose survivors are the lanes'
   credit count and pending-miss FIFO, never exercised inside the top.
-  Coverage is 100% of the tile's lines and branches, and 98.9% of lines and
-  96.5% of branches at the top (R24).
+  Coverage is 100% of the tile's 384 lines and 170 branches (R35), and
+  98.9% of 696 lines and 96.5% of 286 branches at the top (R35). CI runs the coverage and mutant checks at both
+  levels.
 - The tile's abstract blocks M1 to M5 over its whole outline and leaves M6
   open between its supply straps. `make check-abstract` fails on a signal
   wire on M6 in the tile's database, a missing whole-block blockage on M1 to
   M5 or any blockage on M6, and is seen to fail on a bad LEF
   (`tests/cases/abstract_m6_blocked.lef`). CI runs both.
-- The tile at A0 and B1 (R16, R17, R19, repeated in R24 and R27): it routes clean on
+- The tile at A0 and B1 (R35, repeating R17, R19 and R33): it routes clean on
   M1 to M5, its repair on the routed database routes clean again, and all
   four of its sign-off runs pass. B1's change 1 uses the tile's spares only:
   no cell added, moved or resized, the layout proved equal to the patched
@@ -168,83 +106,80 @@ Closed at this revision:
   (`flow/common/eco_run.sh`); in R24 and R27 the top's second attempt
   completed, in R30 its third. The stage runs in rounds, each on the
   parasitics extracted from the round before, two at the top (R31).
-- On the top of R27 (as in R24): the function group, equivalence with synthesis and
+- On the A0 top of R35: the function group, equivalence with synthesis and
   RTL, structure, crossings, clocks and port skew, constraints, exceptions,
   placement, grid, IR drop, power and the tile's level check pass; scan
-  shift through all 28 chains, the four-state reset simulation of both
-  final netlists, the floorplan check and the design targets (SLVT 6.3%,
-  spares 3.14% of cell area, no flop beyond 28.1 um of a cluster) pass.
-- On the B1 top of R27 (as in R26): the function group, equivalence with
-  the patched RTL, the frozen table, crossings, the goals (no cell added,
-  moved or resized, gate count of change 2), DRC and IR drop pass, and the
-  XOR passes. Its router violations (3) and LVS shorts (1) are fewer than
-  A0's, since its change's detailed route runs over the whole die.
-- The hand-off views of both revisions and levels (`make handoff`, R27),
-  with their timing views written one corner a session.
+  shift through all 28 chains, the four-state reset simulation of the RTL
+  and both final netlists, the floorplan check and the design targets
+  (SLVT 6.4%, spares 3.16% of cell area, no flop beyond 28.1 um of a
+  cluster) pass.
+- On the B1 top of R33: the function group, equivalence with the patched
+  RTL, the frozen table, crossings, the goals (no cell added, moved or
+  resized, gate count of change 2) and IR drop pass; its XOR passes (R35
+  too). Its change's detailed route runs over the whole die and leaves
+  fewer router violations than A0's.
+- The hand-off views of both revisions and levels (`make handoff`, R33;
+  not run in R35), with their timing views written one corner a session.
 
-Open at this revision. The table lists each miss with its best figure,
-the attempts made on it and what limits it (figures of R33 unless named).
-The top's hold, the port budgets of `scan_out[19]` and `m_rows_tready`,
-the capacitance limit and the flat hold at the slow corner, open in R30,
-pass in R33.
+Open at this revision. The table lists each miss with its R35 figure,
+the attempts made on it and what limits it; the records named hold the
+attempts' figures.
 
-| Miss | Best figure | Attempts | What limits it |
+| Miss | R35 figure | Attempts | What limits it |
 |---|---|---|---|
-| Top router violations, DRC, LVS | 64 violations, 7 DRC markers, 14 LVS shorts after two repair rounds (R33); 95, 5 and 14 after one round (R24, R27); 125, 10 and 20 in R29 and R30; the B1 top's reroute over the whole die leaves 3 violations and 1 short (R26) | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23); a last repair round that only resizes left 12 violations, ten of them in one spot of 0.5 um by 1.5 um (trial R34, not committed) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um), under one of the grid's M5 strap pairs (x 185.3 to 185.7 um) with a via stack from M2 to M5 on every row (R34) |
-| Top global-route overflow | 1,394 (M6 821, M2 305, M4 237) in R30; 1,615 in R33 | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
-| Top setup after the repair | -79.6 ps at 17 endpoints after two repair rounds (R33); -22.4 ps at 4 endpoints in trial R31a on R30's build; -106.9 ps after one round (R29, R30); -459.3 ps in R27 | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28: -38.0 and -40.5 ps with 749 and 478 router violations; R29c: -5.4 ps with 410), detoured clock nets routed straight (R29, committed), a second repair round on the extracted result (R31a, committed), a third round (R31c: -27.0 ps with 87 router violations), a last round that only resizes (trial R34 on R33's first round: -70.7 ps in the flow's own timing, 12 router violations, but 72 slew misses against 32; not committed) | the repair's incremental global route sends the nets it changes round the centre cross's overflow (in R33 `wire11146` of the first round drives 29.1 fF at 146.8 ps of slew towards `scan_out[25]`); and the tiles' `head_valid` paths into `u_packer.reserved`, -73.0 ps at 15 endpoints: behind the tile output and the crossing, the packer's pop decision (the head buffers' `available`, the four-lane AND with `room`, the reservation add and compare, and the head buffers' push, count, pointer and bypass updates) runs before a register; the balance against the tiles' mean insertion accounts for about 27 ps of it |
-| Top slew | 32 slew misses up to 0.462 ns at the slow corner (R33); 67 in trial R31a, 102 in R29 and R30 | as for setup | nets in the east arm's box and nets that the repair routed again round the overflow |
-| Flat hold | -0.9 ps at one path, fast (R33); -7.8 ps fast and -11.4 ps slow in trial R31a; -15.6 ps (R29, R30) | 13 ps of hold margin in the top's repair (R20, R24), the tile's views derated early by 0.90 in the repair (R31b: 546 cells placed and setup -301.4 ps, stopped), a second repair round (R31a), the fast view at the earliest clock-to-output (R32) and the balance against the tiles' mean insertion (R33), both committed | the path from `u_tile3/head_value_reg[34]` into the head buffer on the south-east tap, among the latest of the top's taps |
-
-Flat clk skew, 116.0 ps in R27, is 66.6 ps in R29 and 61.9 ps in R33, and
-meets its 100 ps target. The setup and slew misses share one cause, the
-repair's rerouting, beside the tiles' `head_valid` paths of R33. Trial R29c confirmed it again: with the repair's
-detoured nets given their pins' box, setup after the repair was -5.4 ps and
-21 slew misses remained, but the router left 410 violations in the east
-arm's box, so the committed flow keeps the routed guides. The B1 top's hold
-miss of 0.55 ps into its delayed-clear flop (R26, R27) is answered by two
-spare inverters in change 2 (26 cells); see R29 for the B1 top built with
-them.
+| Top router violations, DRC, LVS | A0: 64 violations after two repair rounds, 7 DRC markers, 14 LVS shorts; B1: 9 violations, 6 DRC markers, 3 LVS shorts (R33) | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23), a last repair round that only resizes (R34, not committed) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um), under one of the grid's M5 strap pairs (x 185.3 to 185.7 um) with a via stack from M2 to M5 on every row (R34) |
+| Top global-route overflow | 1,615 | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
+| Top setup after the repair | A0: -79.6 ps at `scan_out[25]` (2 endpoints) and -73.0 ps at `u_packer.reserved` (15 endpoints); B1: -79.3 and -73.0 ps (R33) | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28, R29c), detoured clock nets routed straight (R29, committed), a second repair round (R31a, committed), a third round (R31c), a last round that only resizes (R34) | two causes: the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11146` of the first round drives 29.1 fF at 146.8 ps of slew towards `scan_out[25]`); and the top takes the tiles' `head_valid`, after the tile output and the crossing, straight into the packer's pop decision (the head buffers' `available`, the four-lane AND with `room`, the reservation add and compare, and the head buffers' push, count, pointer and bypass updates) before a register, of which the balance against the tiles' mean insertion accounts for about 27 ps |
+| Top slew | A0: 32 pins over at the slow corner up to 0.462 ns at `u_packer.s2_low[186]/D`, 14 at the typical and 9 at the fast, in both modes; B1: 34, 14 and 9 (R33) | as for setup | nets in the east arm's box and nets that the repair routed again round the overflow |
+| B1 top hold | -8.4 ps at the fast corner into `spare_8_sdfhx1_21` (R33) | two spare inverters in series in change 2 (R29, committed) | change 2's flop `spare_8_sdfhx1_21` is clocked with the top's core registers, about 19 ps later since the balance (R33), and its clear comes from the control domain through the spare gates |
+| Flat timing, A0 | setup -76.5 ps (slow); hold -0.9 ps (fast, TNS -1.4 ps) in both modes; slow hold +5.7 ps and clk skew 61.9 ps pass | 13 ps of hold margin in the top's repair (R20, R24), the tile's views derated early in the repair (R31b, stopped), a second repair round (R31a), the fast view at the earliest clock-to-output (R32) and the balance against the tiles' mean insertion (R33), the last two committed | setup as for the top; hold from `u_tile3/head_value_reg[34]` into the head buffer on the south-east tap, among the latest of the top's taps |
+| Flat timing, B1 | not measured: `make flat-timing-b1` was not run on a B1 build | none of its own | as for A0 and the B1 top hold |
 
 ## Targets and results
 
 The table compares the requirements' targets with the measured results.
 "Bench" is the sign-off command's bench check on the workload run; R01 to
-R33 are the records in `runs/`. Timing is at the slow corner with 5% derates
+R35 are the records in `runs/`. Timing is at the slow corner with 5% derates
 and 30 ps of setup uncertainty, and hold at the fast corner.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload (R33) |
-| Hit latency | at most 12 cycles | 12 | bench, workload (R33) |
-| Core clock | 943 ps | tile +6.7 ps, B1 tile +6.7 ps, both SIGNOFF PASS; top -483.7 ps routed before repair (one detoured reset wire), -79.6 ps after two repair rounds, flat -76.5 ps; B1 top -79.3 ps (R33) | sign-off, flat-timing |
-| Hold | 8 ps uncertainty | tile +4.9 ps, B1 tile +4.5 ps; top -20.4 ps before repair, +2.4 ps after it, flat -0.9 ps (fast) and +5.7 ps (slow); B1 top -8.4 ps at change 2's flop (R33) | sign-off, flat-timing |
-| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 79.6 ps at scan_out[25] in functional mode, through the repair's detoured wire buffers; m_rows_tready and scan_out[19] pass (R33) | sign-off |
-| Insertion and skew | 595 ps, 714 ps, skew 100 ps | flat: clk 441.9 to 503.7 ps, skew 61.9 ps; ctl_clk 408.9 to 418.6 ps, skew 9.7 ps; port skew passes (R33) | flat-timing, sign-off |
-| Modes | func, shift at 100 MHz | tile passes both; top shift passes at sign-off, flat shift fast hold -0.9 ps (R33) | sign-off, flat-timing |
-| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R33) | flow, sign-off, design-targets |
-| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um | floorplan check, sign-off goals (R33) |
-| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check | CI, R33 |
-| SLVT share | at most 32% of cells | tile 9.9%, top 6.4% (R33) | design-targets |
-| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.87% and 1.00% (R33) | sign-off, ir-sum |
-| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.16%, 28.1 um (R33) | design-targets |
-| Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R27, repeated in R33) | sign-off |
-| Top cells | about 16,000 | 22,127 logic cells, 29,417 in all after repair (R33) | flow |
-| Top routing | no overflow, no violations | overflow 1,615; 93 router violations after seven passes, 64 after repair; 7 DRC markers, 14 LVS shorts; B1 top 9 violations, 6 DRC markers, 3 LVS shorts (R33) | flow, sign-off |
+| Peak rate | at least 0.99 rows per cycle | 0.9982 | bench, workload (R35) |
+| Hit latency | at most 12 cycles | 12 | bench, workload (R35) |
+| Core clock | 943 ps | A0: tile +6.7 ps, SIGNOFF PASS; top -483.7 ps routed before repair (one detoured reset wire), -79.6 ps after two repair rounds, flat -76.5 ps (R35). B1: tile +6.7 ps, SIGNOFF PASS (R35); top -79.3 ps (R33); flat not measured | sign-off, flat-timing |
+| Hold | 8 ps uncertainty | A0: tile +4.9 ps; top -20.4 ps before repair, +2.4 ps after it; flat -0.9 ps (fast) and +5.7 ps (slow) (R35). B1: tile +4.5 ps (R35); top -8.4 ps at change 2's flop (R33); flat not measured | sign-off, flat-timing |
+| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 79.6 ps at scan_out[25] in functional mode, through the repair's detoured wire buffers; m_rows_tready and scan_out[19] pass (R35) | sign-off |
+| Insertion and skew | 595 ps, 714 ps, skew 100 ps | A0 flat: clk 441.9 to 503.7 ps, skew 61.9 ps; ctl_clk 408.9 to 418.6 ps, skew 9.7 ps (R35). B1 flat: not measured. Port skew passes (R35) | flat-timing, sign-off |
+| Modes | func, shift at 100 MHz | tile passes both; top shift passes at sign-off; flat shift fast hold -0.9 ps at A0 (R35) | sign-off, flat-timing |
+| Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R35) | flow, sign-off, design-targets |
+| Top | near-square, channels at most 12 um, M1 to M7 | 312.12 um die (97,419 um2), channels 11.86 to 11.90 um (R35) | floorplan check, sign-off goals |
+| Pin edges | codes and load west, rows east, AXI4-Lite north | as required, held by the floorplan check (R35) | CI, floorplan check |
+| SLVT share | at most 32% of cells | tile 9.9%, top 6.4% (R35) | design-targets |
+| Static IR drop | at most 1% per level, 2% summed, per rail | tile 0.43%, top 0.67% VDD and 0.57% VSS; summed 0.87% and 1.00% (R35) | sign-off, ir-sum |
+| Spare cells | 3% of cell area, within 30 um of every flop | tile 3.18%, 28.0 um; top 3.16%, 28.1 um (R35) | design-targets |
+| Tile cells | about 21,000 | 23,121 logic cells at synthesis, 30,221 placed (R35) | sign-off |
+| Top cells | about 16,000 | 22,127 logic cells, 29,417 in all after repair (R35) | flow |
+| Top routing | no overflow, no violations | A0: overflow 1,615; 93 router violations after seven passes, 64 after repair; 7 DRC markers, 14 LVS shorts (R35). B1: 9 router violations, 6 DRC markers, 3 LVS shorts (R33) | flow, sign-off |
 | B1 gates | under 30 per change | change 1: 12 cells per bank; change 2: 26 cells (23 gates, 3 flops) | eco-gates |
-| B1 respin | metal only, signed off | no cell added, moved or resized at either level, XOR on metal and via only (9 layers in the tile, 13 at the top); tile SIGNOFF PASS, top SIGNOFF OPEN (R33) | sign-off, xor |
+| B1 respin | metal only, signed off | no cell added, moved or resized at either level, XOR on metal and via only (9 layers in the tile, 13 at the top) (R35); tile SIGNOFF PASS (R35), top SIGNOFF OPEN (R33) | sign-off, xor |
 
-Every figure in the table comes from R33, the `make signoff` run of commit
-`5819bc3` in a clone with a clean tree, whose build folder held the tile's
-stages of the earlier runs, so that the tile's layout was taken from the
-folder and its views, the top and every sign-off step ran afresh. The last
-run from an empty build folder is R30, of commit `23cf51f`, whose tile
-R33 repeats to the last digit. Release 1.0's figures are those of R27, and
-earlier figures stand in the records R01 to R32. CI (`.ci/run`) passed in fresh clones of `cc890d9`,
-`7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`, `16d10dc`, `eec29e1`, `16e2239`,
-`6ff46c4`, `143d39f`, `8e4882b`, `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16`, `e0a159a`, `32be798`, `073e6ae`, `5819bc3` and `cee1b9d` with an empty HOME: 15 steps
-in 12 to 39 minutes, each beside one to three layout or sign-off runs on the same
-machine.
+Figures marked R35 come from runs record R35, on the commit that lands its pending rows. Its
+build folder was empty: the layout of both levels was rebuilt by the make
+targets that `make signoff` calls, and repeats R33 to the last digit. The
+steps of `make signoff` were then run one by one on that build; the top's
+release runs, the B1 top's sign-off runs, `make handoff`, and the B1 top's
+scan shift and reset simulation were not run in R35, and their figures are
+R33's (`make signoff` of commit `5819bc3`). The last complete
+`make signoff` from an empty build folder is R30 (commit `23cf51f`).
+Release 1.0's figures are those of R27. CI (`.ci/run`) passed in fresh
+clones of `cc890d9`, `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`,
+`16d10dc`, `eec29e1`, `16e2239`, `6ff46c4`, `143d39f`, `8e4882b`,
+`fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16`,
+`e0a159a`, `32be798`, `073e6ae`, `5819bc3`, `cee1b9d`, `f6e3472`,
+`e62d38b` and `f2bebcb` with an empty HOME: 15 steps in 12 to 39 minutes,
+each beside one to three layout or sign-off runs on the same machine
+(`f2bebcb`, with the tile's coverage and mutants, in 30 minutes beside the
+top's layout).
 
 ## Building and testing
 
