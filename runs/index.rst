@@ -144,7 +144,7 @@ The records are:
 - R32, the tile's fast view at the earliest clock-to-output, and the top timed with it (``r32_fast_view_earliest.rst``)
 - R33, the top's clock balanced against the tiles' mean insertion (``r33_top_balance_tile_mean.rst``)
 - R34, top repair whose last round only resizes, a trial on R33's first round (``r34_top_last_round_sizing.rst``)
-- R35, both levels rebuilt from an empty build folder, the sign-off rows keyed by item, and B1 timed flat (``r35_item_rows_flat_b1.rst``)
+- R35, both levels rebuilt from an empty build folder, and the sign-off rows keyed by item (``r35_item_rows_flat_b1.rst``)
 
 RTL freeze
 ==========

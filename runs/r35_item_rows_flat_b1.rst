@@ -1,10 +1,11 @@
 =====================================================================
-R35 Both levels rebuilt; sign-off rows keyed by item; B1 timed flat
+R35 Both levels rebuilt; sign-off rows keyed by item
 =====================================================================
 
 :Level: ``dmu_tile`` and ``dmu``, revisions A0 and B1
 :Stages: every stage of both levels from an empty build folder, then the
-         sign-off runs and the project's own checks listed below
+         sign-off runs and the project's own checks listed below; the B1
+         top's build did not finish
 :Start: commit ``3154375`` for the layout, whose stage inputs are those of
         ``f2bebcb`` and of the commit that lands these rows; the checks
         on ``24ce794`` and on the rows of this record
@@ -92,7 +93,14 @@ The run read SIGNOFF FAIL: it had been started on a first draft of the
 rows, which lacked the routing items, the V6 rule and the shift mode's
 slew items. The rows of ``signoff/pending`` were then keyed from its
 report, and every failing item has one row and every A0 row one failing
-item. A run of the five failing checks on these rows was started.
+item. A run of the five failing checks on these rows
+(``--only routing,drc,lvs,slack,electrical``) read each of them OPEN::
+
+    SIGNOFF PARTIAL dmu (not signed off): 0 passed; open: routing, drc, lvs, slack, electrical
+
+The B1 top's build (``make xor LEVEL=dmu``) was still in its change's
+detailed route when the session's time ran out, so neither its sign-off
+run nor ``make flat-timing-b1`` ran in R35.
 
 4 Findings
 ==========

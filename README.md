@@ -40,8 +40,9 @@ was run and what it left out.
 - The top is open at A0 and at B1. `signoff/pending` holds one row for
   each failing item of the sign-off command, with its figure and cause, so
   that a miss that is not listed fails the run. The A0 rows are keyed from
-  the report of R35's A0 top run, and a run of the five failing checks on
-  them was started in R35. The B1 top, not run in R35, keeps R33's
+  the report of R35's A0 top run; on them, a run of the five failing
+  checks (routing, drc, lvs, slack, electrical) reads each check OPEN, with
+  no item unlisted and no row stale (R35). The B1 top, not run in R35, keeps R33's
   figures, and its routing row stays keyed by the check until its next
   run. The release runs fail on these items. Flat timing fails at A0 (row
   `flat_timing`); B1 has not yet been timed flat.
