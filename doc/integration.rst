@@ -20,13 +20,13 @@ come with the views of section 9 for both levels.
 The tile now routes its signals on M1 to M5 only (section 7). Figures
 measured on the earlier tiles, routed up to M6, no longer apply and are not
 given here. Each measured figure names the run of Platypus-DMU runs that made
-it. The figures come from R24, one ``make signoff`` of both levels from a
-clean checkout, unless another run is named. A table entry reads "not
-measured" where that run did not measure the figure. Release 1.0 is the
-later run R27 of the same kind, which repeated every figure of R24 at A0 and
-of R26 at the B1 top to the last digit, and the views of section 9 are
-R27's. The tile signs off at both revisions and the top does not
-(section 12).
+it: R36 for the clocks, the port slack and the open items, on the layout
+that ``make signoff`` builds at this revision; R24, one ``make signoff`` of
+both levels from a clean checkout, for the rest unless another run is named.
+A table entry reads "not measured" where that run did not measure the
+figure. Release 1.0 is run R27, and its views are R27's; the views that
+``make handoff`` writes at this revision were last written in R36. The tile
+signs off at both revisions and the top does not (section 12).
 
 2 Clocks
 ========
@@ -53,18 +53,18 @@ for ``clk`` and 714 ps for ``ctl_clk`` at the slow corner, with at most
 section 8.2). The ``ctl_clk`` sinks are built to the same insertion as the
 ``clk`` sinks. The insertion measured flat across both levels is given below.
 
-===========  =======  ==============  ==============  ==============
-Clock        Corner   Earliest        Latest          Skew
-===========  =======  ==============  ==============  ==============
-``clk``      slow     406.1 ps (R24)  522.1 ps (R24)  116.0 ps (R24)
-``clk``      fast     not measured    not measured    not measured
-``ctl_clk``  slow     412.1 ps (R24)  421.5 ps (R24)  9.4 ps (R24)
-``ctl_clk``  fast     not measured    not measured    not measured
-===========  =======  ==============  ==============  ==============
+===========  ========  ========  ========  ========
+Clock        Revision  Earliest  Latest    Skew
+===========  ========  ========  ========  ========
+``clk``      A0        441.9 ps  503.7 ps  61.9 ps
+``clk``      B1        441.9 ps  503.8 ps  61.9 ps
+``ctl_clk``  A0        408.9 ps  418.6 ps  9.7 ps
+``ctl_clk``  B1        409.1 ps  419.2 ps  10.1 ps
+===========  ========  ========  ========  ========
 
-The flat timing measures insertion in the functional mode at the slow corner
-only, the corner of the limits, so no fast figures are given. The ``clk``
-skew misses its limit by 16.0 ps (section 12).
+The figures are those of runs record R36, in the functional mode at the slow
+corner, the corner of the limits; the flat timing measures no other. Both
+clocks are within their limits at both revisions.
 
 The Liberty views carry the insertion inside their arcs. A clock-to-output
 arc starts at the clock pin, and a setup or hold arc ends there, so the chip
@@ -122,25 +122,26 @@ delay of 0 ps, their wire to the first synchronizer stage is bounded by one
 core period, and no hold check applies to them.
 
 The worst slack of each interface in the functional mode, from the top's
-sign-off timing, is given below.
+sign-off timing of revision A0 in runs record R36, is given below. B1 differs
+by at most 0.3 ps, except AXI4-Lite setup at +401.4 ps.
 
 ==============  ===================  ===================
 Interface       Setup, slow corner   Hold, fast corner
 ==============  ===================  ===================
-codes           +57.5 ps (R24)       +22.6 ps (R24)
-load            +38.6 ps (R24)       +27.8 ps (R24)
-rows            -262.1 ps (R24)      +28.6 ps (R24)
-AXI4-Lite       +412.4 ps (R24)      +10.5 ps (R24)
-core scan       -104.7 ps (R24)      +23.1 ps (R24)
-control scan    +1,123.1 ps (R24)    +125.1 ps (R24)
+codes           +25.3 ps             +6.6 ps
+load            +49.9 ps             +10.5 ps
+rows            -56.7 ps             +30.6 ps
+AXI4-Lite       +421.6 ps            +8.7 ps
+core scan       -79.6 ps             +6.3 ps
+control scan    +1,126.1 ps          +127.2 ps
 ==============  ===================  ===================
 
 The sign-off report gives the worst slack of each endpoint with the start of
 that path. Each figure is therefore the worst over the interface's output
 ports and over the registers whose worst path starts at one of its input
-ports. The rows miss runs from ``m_rows_tready`` to the output stage's read
-pointer, and the core scan miss from chain 4 of ``u_tile3`` to
-``scan_out[19]`` (section 12).
+ports. The rows miss is at ``m_rows_tvalid``, from the core reset register
+through one gate, and the core scan miss at ``scan_out[25]``, through wire
+buffers of the repair on the routed database (section 12).
 
 5 Pins
 ======
@@ -209,9 +210,9 @@ budget. The measured drops are given below.
 ============  ============  ============
 Level         VDD           VSS
 ============  ============  ============
-``dmu_tile``  0.20% (R24)   0.43% (R24)
-``dmu``       0.67% (R24)   0.57% (R24)
-sum           0.87% (R24)   1.00% (R24)
+``dmu_tile``  0.20% (R36)   0.43% (R36)
+``dmu``       0.67% (R36)   0.57% (R36)
+sum           0.87% (R36)   1.00% (R36)
 ============  ============  ============
 
 7 Routing layers
@@ -407,32 +408,33 @@ in the runs records.
 12 Open items
 =============
 
-The tile signs off at A0 and B1 in Platypus-DMU runs, R27, and the B1
-layouts of both levels differ from A0 on metal and via layers only. The top
-is not signed off at either revision. The items below are open at release
-1.0, with the figures of R27 (equal to R24's at A0 and R26's at B1).
+The tile signs off at A0 and B1 (runs record R36), and the B1 layouts of
+both levels differ from A0 on metal and via layers only. The top is not
+signed off at either revision. The items below are open with the figures of
+R36; those of release 1.0 are in runs record R27.
 
-* The A0 top keeps 95 router violations after the repair on the routed
-  database, all in one box of the east arm (x 184 to 188 um, y 152 to
-  160 um) among the packer's second-stage gates. The same box holds 5 DRC
-  markers and 14 LVS shorts, VDD to a signal net among them. The B1 top,
-  whose change's detailed route ran over the whole die, keeps 3 router
-  violations and 1 LVS short there, with no DRC marker.
-* The top's setup slack is -459.3 ps at the slow corner (B1 -462.4 ps)
-  after the repair on the routed database. The repair's incremental global
-  route sends the nets that it changes around the centre cross's overflow,
-  so a wire buffer of the repair drives a net of several hundred
-  micrometres to a load 77 um away.
-* The top has 220 slew and 7 capacitance misses at the slow corner (B1 224
-  and 7), on the same rerouted nets.
-* Flat across both levels, the hold slack is -4.7 ps at the fast corner and
-  the ``clk`` skew is 116.0 ps.
-* In the functional mode at the slow corner, ``scan_out[19]`` misses its
-  port budget by 104.7 ps, and the path from ``m_rows_tready`` to the output
-  stage's read pointer misses by 262.1 ps.
-* The B1 top misses hold by 0.55 ps at the fast corner on the path from
-  ``u_control.write_word[0]`` into ``spare_8_sdfhx1_20``, the flop that
-  holds the clear's first core cycle (Platypus-DMU design review, E4).
+* The A0 top keeps 64 router violations after the repair on the routed
+  database, most of them in one box of the east arm (x 184 to 188 um, y
+  152 to 160 um) among the packer's second-stage gates. It has 7 DRC markers,
+  one a V6 spacing beside the grid's vias at x 204.8 um, and 14 LVS
+  shorts, VDD to a signal net among them. The B1 top, whose change's
+  detailed route ran over the whole die, keeps 9 router violations, 6 DRC
+  markers and 3 LVS shorts, VSS to a signal net among them, all in the
+  same box but one router marker at a tile's corner.
+* The top's setup slack is -79.6 ps at the slow corner (B1 -79.3 ps) at
+  ``scan_out[25]``, through wire buffers of the repair on the routed
+  database whose nets its incremental global route sends round the centre
+  cross's overflow, -56.7 ps (B1 -56.5 ps) at ``m_rows_tvalid``, and
+  -73.0 ps on 15 endpoints from the tiles' ``head_valid`` into the
+  packer's reservation count.
+* The top has 32 slew misses at the slow corner (B1 34), 14 at the typical
+  and 9 at the fast, in both modes, on the same box's nets and the
+  repair's rerouted nets.
+* Flat across both levels, setup is -76.5 ps (B1 -77.1 ps) at the slow
+  corner and hold -0.9 ps (B1 -8.4 ps) at the fast corner, in both modes.
+* The B1 top misses hold by 8.4 ps at the fast corner, in both modes, on
+  the path from ``u_control.write_word[0]`` through change 2's spare gates
+  into its flop ``spare_8_sdfhx1_21``.
 * Findings of the layer plan review (Platypus-DMU design review, section 4)
   are open. Among them, the top's IR analysis takes its supply along the
   whole of its M7 pins, not at the feed points of section 6.

@@ -145,6 +145,7 @@ The records are:
 - R33, the top's clock balanced against the tiles' mean insertion (``r33_top_balance_tile_mean.rst``)
 - R34, top repair whose last round only resizes, a trial on R33's first round (``r34_top_last_round_sizing.rst``)
 - R35, both levels rebuilt from an empty build folder, and the sign-off rows keyed by item (``r35_item_rows_flat_b1.rst``)
+- R36, ``make signoff`` on R35's build, revision B1 timed flat, and the B1 top's rows keyed by item (``r36_signoff_b1_flat.rst``)
 
 RTL freeze
 ==========

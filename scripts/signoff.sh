@@ -95,25 +95,29 @@ after tile-layout top-layout make final views LEVEL=dmu THREADS="$TOP_THREADS" &
 wait
 
 # ---- Top sign-off, flat checks ---------------------------------------------
-# The top's runs take most of an hour each, so its plain and release runs,
-# and those of its B1 revision, run side by side, each in its own folder.
-# The hand-off views of both revisions are written beside them once the B1
-# top is built. Each revision is timed flat on its own netlists and
-# parasitics of both levels.
-# The plain runs of both revisions write runs/signoff.csv (--record). The
-# tile's release runs follow their plain runs and read the new figures; the
-# top's start beside their plain runs and read the figures committed before
-# them.
-after top-layout top-signoff signoff_step "$STEPS/top-signoff.run" signoff/dmu.toml \
-    --record --out "$OUT/dmu" &
-after top-layout top-release signoff_step "$STEPS/top-release.run" signoff/dmu.toml \
-    --release --out "$OUT/dmu_release" &
+# The top's runs take most of an hour each. Each revision's plain and
+# release runs follow one another, each in its own folder, and the two
+# revisions run side by side: with all four side by side beside the flat
+# timing, the hand-off and the scan shifts, the machine's 47 GB ran out and
+# two of the runs were killed (runs record R36). The hand-off views of both
+# revisions are written beside them once the B1 top is built. Each revision
+# is timed flat on its own netlists and parasitics of both levels.
+# The plain runs of both revisions write runs/signoff.csv (--record), and
+# the release runs, as the tile's, read the new figures.
+(
+    after top-layout top-signoff signoff_step "$STEPS/top-signoff.run" signoff/dmu.toml \
+        --record --out "$OUT/dmu"
+    after top-signoff top-release signoff_step "$STEPS/top-release.run" signoff/dmu.toml \
+        --release --out "$OUT/dmu_release"
+) &
 (
     after top-layout top-xor make xor-fault xor LEVEL=dmu
     after top-xor top-b1-synth make eco-b1-synth eco-b1-tile
-    after top-b1-synth top-b1-signoff b1_signoff_step dmu &
-    after top-b1-synth top-b1-release signoff_step "$STEPS/top-b1-release.run" \
-        signoff/dmu_b1.toml --release --out "$OUT/dmu_b1_release" &
+    (
+        after top-b1-synth top-b1-signoff b1_signoff_step dmu
+        after top-b1-signoff top-b1-release signoff_step "$STEPS/top-b1-release.run" \
+            signoff/dmu_b1.toml --release --out "$OUT/dmu_b1_release"
+    ) &
     after top-xor handoff make handoff &
     after top-b1-synth top-b1-scan make scan-shift LEVEL=dmu SCAN_DB=build/b1/dmu/6_final.odb \
         TILE_SCAN_DB=build/b1/dmu_tile/6_final.odb SCAN_BUILD=build/b1/dmu/scan
