@@ -114,10 +114,13 @@ clock pin of the port register whose arrival lies nearest the mean of all
 port registers. The scan ports have no budget of their own and take 40% of
 the core period in both modes.
 
-Every data port is registered next to its pin. ``m_rows_tready`` loads only 35
-flops of the output stage, the 33 copies of its read pointer and the valid
-flags of its two entries. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and
-each output is loaded with 5 fF in the constraints. The resets have an input
+Every data input is registered next to its pin; ``m_rows_tready`` loads only
+35 flops of the output stage, the 33 copies of its read pointer and the valid
+flags of its two entries. The ``m_rows`` outputs come from the output stage's
+two entries, selected by its read pointer, and ``m_rows_tvalid`` is also
+masked by the synchronized core reset, so that it is low in the first cycle
+of reset. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output is
+loaded with 5 fF in the constraints. The resets have an input
 delay of 0 ps, their wire to the first synchronizer stage is bounded by one
 core period, and no hold check applies to them.
 
@@ -140,7 +143,8 @@ The sign-off report gives the worst slack of each endpoint with the start of
 that path. Each figure is therefore the worst over the interface's output
 ports and over the registers whose worst path starts at one of its input
 ports. The rows miss is at ``m_rows_tvalid``, from the core reset register
-through one gate, and the core scan miss at ``scan_out[25]``, through wire
+near the die's centre through one buffered net of about 55 fF to the
+masking gate beside the east edge, and the core scan miss at ``scan_out[25]``, through wire
 buffers of the repair on the routed database (section 12).
 
 5 Pins

@@ -82,9 +82,12 @@ control scan    +1,126.1 ps   +127.2 ps
 ==============  ============  ===========
 
 The rows miss is the second endpoint of ``output_setup/func/SS``:
-``m_rows_tvalid`` from the core reset register ``core_reset_n`` through a
-buffer and one OA211 gate, which takes 278 ps in the flat timing. Its
-cause was not read further. B1 is within 0.3 ps of these figures except
+``m_rows_tvalid`` from the core reset register ``core_reset_n``, which
+stands near the die's centre (x 158 um, y 199 um). Its buffer
+``place5932`` (BUFx10) drives one net of 54.9 fF to five loads, the
+farthest the valid's masking gate ``_31018_`` (OA211x2) at x 262 um,
+y 157 um beside the east edge; the net and that gate take 278 ps in the
+flat timing. Locations were read from the A0 top's final database. B1 is within 0.3 ps of these figures except
 AXI4-Lite setup (+401.4 ps).
 
 3 Revision B1 flat

@@ -132,7 +132,7 @@ attempts' figures.
 |---|---|---|---|
 | Top router violations, DRC, LVS | A0: 64 violations after two repair rounds, 7 DRC markers, 14 LVS shorts; B1: 9 violations, 6 DRC markers, 3 LVS shorts | density limit over the east arm (R18, R21), spare clusters spread (R20), padding and spare clusters kept out of the arm (R23), a last repair round that only resizes (R34, not committed) | 221 cells of the packer's second stage in one box of 5.5 um by 9 um (x 184 to 188 um, y 152 to 160 um), under one of the grid's M5 strap pairs (x 185.3 to 185.7 um) with a via stack from M2 to M5 on every row (R34) |
 | Top global-route overflow | 1,615 (R35) | head anchors, routability-driven placement and 30 extra passes (R12), the same four east-arm changes | the centre cross's east side, where the packer's crossing meets the FIFO column's wires |
-| Top setup after the repair | A0: -79.6 ps at `scan_out[25]`, -56.7 ps at `m_rows_tvalid` and -73.0 ps at `u_packer.reserved` (15 endpoints); B1: -79.3, -56.5 and -73.0 ps | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28, R29c), detoured clock nets routed straight (R29, committed), a second repair round (R31a, committed), a third round (R31c), a last round that only resizes (R34) | two causes: the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11146` of the first round drives 29.1 fF at 146.8 ps of slew towards `scan_out[25]`); and the top takes the tiles' `head_valid`, after the tile output and the crossing, straight into the packer's pop decision (the head buffers' `available`, the four-lane AND with `room`, the reservation add and compare, and the head buffers' push, count, pointer and bypass updates) before a register, of which the balance against the tiles' mean insertion accounts for about 27 ps. The miss at `m_rows_tvalid`, from the core reset register through one gate, has not been read further |
+| Top setup after the repair | A0: -79.6 ps at `scan_out[25]`, -56.7 ps at `m_rows_tvalid` and -73.0 ps at `u_packer.reserved` (15 endpoints); B1: -79.3, -56.5 and -73.0 ps | the repair with only its changed nets routed again (R18), padding of a stopped attempt's cell (R24), the detoured nets' guides replaced by their pins' box (R28, R29c), detoured clock nets routed straight (R29, committed), a second repair round (R31a, committed), a third round (R31c), a last round that only resizes (R34) | two causes: the repair's incremental global route sends the nets it changes round the centre cross's overflow (`wire11146` of the first round drives 29.1 fF at 146.8 ps of slew towards `scan_out[25]`); and the top takes the tiles' `head_valid`, after the tile output and the crossing, straight into the packer's pop decision (the head buffers' `available`, the four-lane AND with `room`, the reservation add and compare, and the head buffers' push, count, pointer and bypass updates) before a register, of which the balance against the tiles' mean insertion accounts for about 27 ps. The miss at `m_rows_tvalid` runs from the core reset register near the die's centre through one buffered net of 54.9 fF to the valid's masking gate beside the east edge (278 ps for net and gate in the flat timing) |
 | Top slew | A0: 32 pins over at the slow corner up to 0.462 ns at `u_packer.s2_low[186]/D`, 14 at the typical and 9 at the fast, in both modes; B1: 34, 14 and 9, in both modes | as for setup | nets in the east arm's box and nets that the repair routed again round the overflow |
 | B1 top hold | -8.4 ps at the fast corner into `spare_8_sdfhx1_21`, in both modes | two spare inverters in series in change 2 (R29, committed) | change 2's flop `spare_8_sdfhx1_21` is clocked with the top's core registers, about 19 ps later since the balance (R33), and its clear comes from the control domain through the spare gates |
 | Flat timing, A0 | setup -76.5 ps (slow); hold -0.9 ps (fast, TNS -1.4 ps) in both modes; slow hold +5.7 ps and clk skew 61.9 ps pass | 13 ps of hold margin in the top's repair (R20, R24), the tile's views derated early in the repair (R31b, stopped), a second repair round (R31a), the fast view at the earliest clock-to-output (R32) and the balance against the tiles' mean insertion (R33), the last two committed | setup as for the top; hold from `u_tile3/head_value_reg[34]` into the head buffer on the south-east tap, among the latest of the top's taps |
@@ -151,7 +151,7 @@ and 30 ps of setup uncertainty, and hold at the fast corner.
 | Hit latency | at most 12 cycles | 12 | bench, workload (R36) |
 | Core clock | 943 ps | A0: tile +6.7 ps, SIGNOFF PASS; top -483.7 ps routed before repair (one detoured reset wire, R35), -79.6 ps after two repair rounds, flat -76.5 ps (R36). B1: tile +6.7 ps, SIGNOFF PASS; top -79.3 ps; flat -77.1 ps (R36) | sign-off, flat-timing |
 | Hold | 8 ps uncertainty | A0: tile +4.9 ps; top -20.4 ps before repair (R35), +2.4 ps after it; flat -0.9 ps (fast) and +5.7 ps (slow) (R36). B1: tile +4.5 ps; top -8.4 ps at change 2's flop in both modes; flat -8.4 ps (fast) and +5.7 ps (slow) (R36) | sign-off, flat-timing |
-| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 79.6 ps at scan_out[25] in functional mode, through the repair's detoured wire buffers, and by 56.7 ps at m_rows_tvalid, from the core reset register through one gate; m_rows_tready and scan_out[19] pass; B1 within 0.3 ps of A0 (R36) | sign-off |
+| Port budgets | 380, 425, 520, 940 ps | tile passes; top misses by 79.6 ps at scan_out[25] in functional mode, through the repair's detoured wire buffers, and by 56.7 ps at m_rows_tvalid, from the core reset register near the die's centre through one long buffered net; m_rows_tready and scan_out[19] pass; B1 within 0.3 ps of A0 (R36) | sign-off |
 | Insertion and skew | 595 ps, 714 ps, skew 100 ps | A0 flat: clk 441.9 to 503.7 ps, skew 61.9 ps; ctl_clk 408.9 to 418.6 ps, skew 9.7 ps. B1 flat: clk 441.9 to 503.8 ps, skew 61.9 ps; ctl_clk 409.1 to 419.2 ps, skew 10.1 ps. Port skew passes (R36) | flat-timing, sign-off |
 | Modes | func, shift at 100 MHz | tile passes both; the top's shift mode misses the slew items of the functional mode at both revisions, and hold by 8.4 ps at B1; flat shift fast hold -0.9 ps at A0 and -8.4 ps at B1 (R36) | sign-off, flat-timing |
 | Tile | square, 53%, signals on M1 to M5 | 138.24 um die, 52.6% utilization, routed clean on M1 to M5 and repaired clean (R35, signed off in R36) | flow, sign-off, design-targets |
