@@ -183,10 +183,11 @@ clones of `cc890d9`, `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`,
 `16d10dc`, `eec29e1`, `16e2239`, `6ff46c4`, `143d39f`, `8e4882b`,
 `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16`,
 `e0a159a`, `32be798`, `073e6ae`, `5819bc3`, `cee1b9d`, `f6e3472`,
-`e62d38b` and `f2bebcb` with an empty HOME: 15 steps in 12 to 39 minutes,
-each beside one to three layout or sign-off runs on the same machine
-(`f2bebcb`, with the tile's coverage and mutants, in 30 minutes beside the
-top's layout).
+`e62d38b`, `f2bebcb`, `651ff10` and `4156e26` with an empty HOME: 15
+steps in 12 to 39 minutes, each beside one to three layout or sign-off
+runs on the same machine (`f2bebcb`, with the tile's coverage and mutants,
+in 30 minutes beside the top's layout; `651ff10` and `4156e26` in 26 and
+23 minutes, partly side by side).
 
 ## Building and testing
 
