@@ -55,7 +55,7 @@ GRT_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/5_cts.odb flow/common/r
 ROUTE_IN      := $(ROUTE_TCL) $(BUILD)/6_1_grt.odb flow/common/route.tcl flow/common/guides.tcl
 ECO_IN        := $(CTS_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/6_route.odb flow/common/eco.tcl flow/common/guides.tcl \
                  flow/common/eco_run.sh $(wildcard flow/$(LEVEL)/settings_eco.tcl)
-FINAL_IN      := $(ROUTE_TCL) $(BUILD)/6_2_eco.odb flow/common/final.tcl
+FINAL_IN      := $(ROUTE_TCL) $(BUILD)/6_2_eco.odb flow/common/final.tcl flow/common/grid_clear.tcl
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -49,6 +49,7 @@ step units         make test-units test-units-fault
 step reset-x       make reset-x reset-x-fault
 step ir-sum-fault  make ir-sum-fault
 step eco-gates-fault make eco-gates-fault
+step short-edge-fault make short-edge-space-fault
 
 # ---- Partition through global placement -----------------------------------
 step tile-place    make ci-place THREADS="$THREADS"

@@ -83,7 +83,11 @@ after tile-layout top-layout make final views LEVEL=dmu THREADS="$TOP_THREADS" &
     after tile-layout tile-floorplan make check-floorplan LEVEL=dmu_tile CHECK_STAGE=6_final \
         THREADS="$TILE_THREADS"
     after tile-layout tile-scan make scan-shift LEVEL=dmu_tile SCAN_DB=build/dmu_tile/6_final.odb
+    after tile-layout tile-short-edge make short-edge-space-fault short-edge-space LEVEL=dmu_tile
+    after tile-layout grid-clear-fault make grid-clear-fault
     after tile-layout tile-xor make xor-fault xor LEVEL=dmu_tile
+    after tile-xor tile-b1-short-edge make short-edge-space LEVEL=dmu_tile \
+        SHORT_EDGE_GDS=build/b1/dmu_tile/6_final.gds SHORT_EDGE_NAME=dmu_tile_b1
     after tile-xor tile-b1-signoff b1_signoff_step dmu_tile
     after tile-xor tile-b1-scan make scan-shift LEVEL=dmu_tile SCAN_DB=build/b1/dmu_tile/6_final.odb \
         SCAN_BUILD=build/b1/dmu_tile/scan
@@ -112,6 +116,8 @@ wait
 ) &
 (
     after top-layout top-xor make xor-fault xor LEVEL=dmu
+    after top-xor top-b1-short-edge make short-edge-space LEVEL=dmu \
+        SHORT_EDGE_GDS=build/b1/dmu/6_final.gds SHORT_EDGE_NAME=dmu_b1
     after top-xor top-b1-synth make eco-b1-synth eco-b1-tile
     (
         after top-b1-synth top-b1-signoff b1_signoff_step dmu
@@ -128,6 +134,7 @@ wait
 (
     after top-layout top-floorplan make check-floorplan LEVEL=dmu CHECK_STAGE=6_final \
         THREADS="$TOP_THREADS"
+    after top-layout top-short-edge make short-edge-space LEVEL=dmu
     after top-layout design-targets make design-targets
     after top-layout flat-timing make -j3 flat-timing
     after top-layout reset-x make reset-x NETLIST="build/dmu/6_final.v build/dmu_tile/6_final.v"

@@ -1,12 +1,13 @@
 # ============================================================================
-# targets.mk : flat timing, design targets and IR drop of both levels
+# targets.mk : flat timing, design targets, IR drop and short-edge spacing
 # ============================================================================
 
 TARGETS_BUILD := build/targets
 TARGETS_STA   := sta -no_init -no_splash -exit -threads 1
 TARGETS_OR    := openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: flat-timing flat-timing-b1 flat-timing-fault design-targets design-targets-fault ir-sum ir-sum-fault
+.PHONY: flat-timing flat-timing-b1 flat-timing-fault design-targets design-targets-fault ir-sum ir-sum-fault \
+        short-edge-space short-edge-space-fault grid-clear-fault
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -221,3 +222,66 @@ ir-sum-fault:
 	$(call ir_sum_must_fail,--report dmu_tile=$(IR_CASES)_tile_report.json --report dmu=$(IR_CASES)_top_over_report.json,over_limit,VDD:)
 	$(call ir_sum_must_fail,--report dmu_tile=$(IR_CASES)_tile_report.json --report dmu=$(IR_CASES)_top_no_vss_report.json,missing_rail,dmu: .* no drop for VSS)
 	$(call ir_sum_must_fail,--report dmu_tile=$(IR_CASES)_tile_report.json,missing_level,dmu: no report given)
+
+# ----------------------------------------------------------------------------
+# Metal spacing at short edges
+# ----------------------------------------------------------------------------
+
+# The flow's deck judges M1 to M3 spacing by edge length and leaves a gap
+# between a short edge and a long one to no rule; the sign-off command also
+# reads only some windows of a large die. This check measures every edge
+# pair of M1 to M3 on the whole die, for example
+#   make short-edge-space LEVEL=dmu SHORT_EDGE_GDS=build/b1/dmu/6_final.gds SHORT_EDGE_NAME=dmu_b1
+SHORT_EDGE       := $(PYTHON_EXE) scripts/short_edge_space.py --threads 4
+SHORT_EDGE_DIR   := $(TARGETS_BUILD)/short_edge_space
+SHORT_EDGE_GDS   ?= build/$(LEVEL)/6_final.gds
+SHORT_EDGE_NAME  ?= $(LEVEL)
+
+short-edge-space:
+	@test -n "$(PYTHON_EXE)" || (echo "short-edge-space: PYTHON_EXE is not set"; exit 1)
+	@test -f $(SHORT_EDGE_GDS) || (echo "short-edge-space: no layout $(SHORT_EDGE_GDS)"; exit 1)
+	@mkdir -p $(SHORT_EDGE_DIR)
+	$(SHORT_EDGE) --gds $(SHORT_EDGE_GDS) --top $(LEVEL) --out $(SHORT_EDGE_DIR)/$(SHORT_EDGE_NAME).tsv
+
+# Two small layouts written by tests/cases/short_edge_space_cases.py. The
+# clean one must pass; the one with three M3 gaps at short edges and one M2
+# notch in each of two placements of a cell must fail with 6 and 2 gaps, a
+# missing layout and an absent top cell must fail as unable to run.
+SHORT_EDGE_FAULT := $(SHORT_EDGE_DIR)/fault
+
+short-edge-space-fault:
+	@test -n "$(PYTHON_EXE)" || (echo "short-edge-space-fault: PYTHON_EXE is not set"; exit 1)
+	@mkdir -p $(SHORT_EDGE_FAULT)
+	$(PYTHON_EXE) tests/cases/short_edge_space_cases.py --outdir $(SHORT_EDGE_FAULT)
+	$(SHORT_EDGE) --gds $(SHORT_EDGE_FAULT)/clean.gds --top case_top
+	@$(SHORT_EDGE) --gds $(SHORT_EDGE_FAULT)/gaps.gds --top case_top > $(SHORT_EDGE_FAULT)/gaps.log; \
+	    status=$$?; cat $(SHORT_EDGE_FAULT)/gaps.log; \
+	    test $$status = 1 || { echo "short-edge-space-fault: the gaps gave status $$status, not 1"; exit 1; }
+	@grep -q "^short_edge_space: FAIL M3: 6 gaps under 18 nm .*narrowest 9.0 nm" $(SHORT_EDGE_FAULT)/gaps.log \
+	    || (echo "short-edge-space-fault: the six M3 gaps were not reported"; exit 1)
+	@grep -q "^short_edge_space: FAIL M2: 2 gaps under 18 nm .*narrowest 14.0 nm" $(SHORT_EDGE_FAULT)/gaps.log \
+	    || (echo "short-edge-space-fault: the two M2 notches were not reported"; exit 1)
+	@grep -q "^short_edge_space: PASS M1" $(SHORT_EDGE_FAULT)/gaps.log \
+	    || (echo "short-edge-space-fault: M1, which has no gap, did not pass"; exit 1)
+	@$(SHORT_EDGE) --gds $(SHORT_EDGE_FAULT)/missing.gds > $(SHORT_EDGE_FAULT)/missing.log; \
+	    status=$$?; cat $(SHORT_EDGE_FAULT)/missing.log; \
+	    test $$status = 2 || { echo "short-edge-space-fault: the missing layout gave status $$status, not 2"; exit 1; }
+	@$(SHORT_EDGE) --gds $(SHORT_EDGE_FAULT)/clean.gds --top no_such_cell > $(SHORT_EDGE_FAULT)/no_top.log; \
+	    status=$$?; cat $(SHORT_EDGE_FAULT)/no_top.log; \
+	    test $$status = 2 || { echo "short-edge-space-fault: the absent top cell gave status $$status, not 2"; exit 1; }
+	@echo "short-edge-space-fault: every case gave the status it must"
+
+# The layout's final stage takes out each grid via stack that the router
+# left too close to a signal wire (flow/common/grid_clear.tcl). On a routed
+# tile, a wire put 10 nm from one stack must take out that stack and no other.
+GRID_CLEAR_DB ?= build/dmu_tile/6_route.odb
+
+grid-clear-fault:
+	@test -f $(GRID_CLEAR_DB) || (echo "grid-clear-fault: no routed database $(GRID_CLEAR_DB)"; exit 1)
+	@mkdir -p $(TARGETS_BUILD)/grid_clear/reports
+	LEVEL=dmu_tile BUILD_DIR=$(TARGETS_BUILD)/grid_clear GRID_CLEAR_DB=$(GRID_CLEAR_DB) \
+	    openroad -no_init -no_splash -exit -threads 4 -log $(TARGETS_BUILD)/grid_clear/fault.log \
+	    tests/cases/grid_clear_fault.tcl > /dev/null || (tail -20 $(TARGETS_BUILD)/grid_clear/fault.log; exit 1)
+	@grep -q "^grid_clear_fault: grid_clear: 1 stacks taken out" $(TARGETS_BUILD)/grid_clear/fault.log \
+	    || (grep "grid_clear" $(TARGETS_BUILD)/grid_clear/fault.log; echo "grid-clear-fault: not one stack taken out"; exit 1)
+	@grep "^grid_clear_fault: " $(TARGETS_BUILD)/grid_clear/fault.log

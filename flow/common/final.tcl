@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source flow/$level/settings_route.tcl
+source flow/common/grid_clear.tcl
 
 read_db $build_dir/6_2_eco.odb
 report_cell_counts 6_final
@@ -24,6 +25,9 @@ foreach bterm [$block getBTerms] {
     incr renamed
 }
 puts "6_final: $renamed registers named after ports renamed"
+
+# Grid via stacks that the router left too close to a signal wire
+grid_clear 6_final
 
 # Fill
 # Every gap in every row gets a filler, and the taps stay where they are.

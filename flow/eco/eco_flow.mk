@@ -16,7 +16,7 @@ ECO_THREADS_dmu      ?= 12
 eco_openroad = openroad -no_init -no_splash -exit -threads $(ECO_THREADS_$(1))
 ECO_SOURCES  ?= build/b1/sources.stamp
 
-ECO_TCL      := flow/eco/eco.tcl flow/eco/cone.tcl flow/common/final.tcl flow/common/platform.tcl \
+ECO_TCL      := flow/eco/eco.tcl flow/eco/cone.tcl flow/common/final.tcl flow/common/grid_clear.tcl flow/common/platform.tcl \
                 flow/common/views.tcl
 ECO_ROLES    := slow typical fast
 
