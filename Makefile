@@ -160,7 +160,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.key
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/common/final.tcl > /dev/null \
 	    || (tail -20 $(LOGS)/6_final.log; exit 1)
 
-$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_3_fill.odb: $(BUILD)/6_final.odb ;
 
 # Routed timing, one mode a session
 $(LOGS)/6_report_%.log: $(BUILD)/6_final.spef $(SDC) flow/common/report.tcl

@@ -25,13 +25,17 @@ except ImportError as error:
     print(f"short_edge_space: FAIL cannot import klayout.db: {error}")
     sys.exit(2)
 
-# Layer name, GDS layer and datatype as the flow's deck reads them, and the
-# kit's minimum spacing of any two edges (rule S.1) in um
+# Layer name, GDS layer, and the kit's minimum spacing of any two edges
+# (rule S.1) in um. Each layer is its drawn shapes (datatype 0) and its pin
+# shapes (datatype 251) together, as the sign-off command reads them: the
+# stream draws a partition's or a port's pin on the pin datatype alone, and
+# the wires on either side of it end inside it.
 LAYERS = {
-    "M1": (19, 0, 0.018),
-    "M2": (20, 0, 0.018),
-    "M3": (30, 0, 0.018),
+    "M1": (19, 0.018),
+    "M2": (20, 0.018),
+    "M3": (30, 0.018),
 }
+DATATYPES = (0, 251)
 
 # A child cell at least this large (um2) is named as the place of a gap, so
 # that a gap inside a partition or macro is told from one in the top's wiring
@@ -79,15 +83,18 @@ def place_of(point, boxes, top_name):
 
 
 def measure(layout, top, name, threads):
-    gds_layer, datatype, min_um = LAYERS[name]
-    index = layout.find_layer(gds_layer, datatype)
-    if index is None:
-        raise Unreadable(f"{name} ({gds_layer}/{datatype}) is not in the layout")
+    gds_layer, min_um = LAYERS[name]
+    indexes = [layout.find_layer(gds_layer, datatype) for datatype in DATATYPES]
+    if indexes[0] is None:
+        raise Unreadable(f"{name} ({gds_layer}/{DATATYPES[0]}) is not in the layout")
     store = kdb.DeepShapeStore()
     store.threads = threads
-    region = kdb.Region(top.begin_shapes_rec(index), store)
+    region = kdb.Region(top.begin_shapes_rec(indexes[0]), store)
+    for index in indexes[1:]:
+        if index is not None:
+            region += kdb.Region(top.begin_shapes_rec(index), store)
     if region.is_empty():
-        raise Unreadable(f"{name} ({gds_layer}/{datatype}) has no shapes under {top.name}")
+        raise Unreadable(f"{name} ({gds_layer}/{DATATYPES[0]}) has no shapes under {top.name}")
     limit = int(round(min_um / layout.dbu))
     # Euclidean distance between any two edges, of one polygon (a notch) or of
     # two, with no filter on edge length or projection
@@ -188,7 +195,7 @@ def main():
         for gap in gaps:
             counts[gap["in"]] = counts.get(gap["in"], 0) + 1
         where = ", ".join(f"{count} in {cell}" for cell, count in sorted(counts.items()))
-        print(f"short_edge_space: FAIL {name}: {len(gaps)} gaps under {min_um * 1000:.0f} nm "
+        print(f"short_edge_space: FAIL {name}: {len(gaps)} gap{'' if len(gaps) == 1 else 's'} under {min_um * 1000:.0f} nm "
               f"({where}), narrowest {gaps[0]['gap_nm']:.1f} nm")
         for gap in gaps[:args.show]:
             print(f"short_edge_space:   {name} {gap['gap_nm']:5.1f} nm at ({gap['x']:.3f}, {gap['y']:.3f}) um "

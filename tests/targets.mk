@@ -228,9 +228,9 @@ ir-sum-fault:
 # ----------------------------------------------------------------------------
 
 # The flow's deck judges M1 to M3 spacing by edge length and leaves a gap
-# between a short edge and a long one to no rule; the sign-off command also
-# reads only some windows of a large die. This check measures every edge
-# pair of M1 to M3 on the whole die, for example
+# that touches a wire's end to no rule; the sign-off command also reads only
+# some windows of a large die. This check measures every edge pair of M1 to
+# M3, pins counted as metal, on the whole die, for example
 #   make short-edge-space LEVEL=dmu SHORT_EDGE_GDS=build/b1/dmu/6_final.gds SHORT_EDGE_NAME=dmu_b1
 SHORT_EDGE       := $(PYTHON_EXE) scripts/short_edge_space.py --threads 4
 SHORT_EDGE_DIR   := $(TARGETS_BUILD)/short_edge_space
@@ -244,8 +244,9 @@ short-edge-space:
 	$(SHORT_EDGE) --gds $(SHORT_EDGE_GDS) --top $(LEVEL) --out $(SHORT_EDGE_DIR)/$(SHORT_EDGE_NAME).tsv
 
 # Two small layouts written by tests/cases/short_edge_space_cases.py. The
-# clean one must pass; the one with three M3 gaps at short edges and one M2
-# notch in each of two placements of a cell must fail with 6 and 2 gaps, a
+# clean one, in which two wire ends 7 nm apart are joined by a pin on the pin
+# datatype, must pass; the one with three M3 gaps at short edges and one M2
+# notch in each of two placements of a cell must fail with 6 and 2 gaps; a
 # missing layout and an absent top cell must fail as unable to run.
 SHORT_EDGE_FAULT := $(SHORT_EDGE_DIR)/fault
 

@@ -26,13 +26,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "6_final: $renamed registers named after ports renamed"
 
-# Grid via stacks that the router left too close to a signal wire
-grid_clear 6_final
-
 # Fill
 # Every gap in every row gets a filler, and the taps stay where they are.
 filler_placement $fill_cells
 check_placement -verbose
+
+# Grid via stacks that the router left too close to a signal wire. Each
+# revision's final stage takes out those of its own wires: revision B1
+# changes the filled database as it stands before this step, and its own
+# final stage then takes out the stacks that its wires leave too close.
+write_stage_db 6_3_fill
+grid_clear 6_final
 
 report_design_area
 write_stage_db 6_final

@@ -59,13 +59,13 @@ define eco_run
 	@grep "^6_final:" $(@D)/logs/6_final.log
 endef
 
-$(ECO_OUT)/dmu_tile/6_final.odb: $(ECO_A0)/dmu_tile/6_final.odb $(ECO_TCL) flow/eco/dmu_tile.tcl \
+$(ECO_OUT)/dmu_tile/6_final.odb: $(ECO_A0)/dmu_tile/6_3_fill.odb $(ECO_TCL) flow/eco/dmu_tile.tcl \
                                  flow/dmu_tile/settings.tcl flow/dmu_tile/settings_route.tcl
 	$(call eco_run,dmu_tile,$<,)
 
 # The top keeps the A0 tile in its database. A metal-only change leaves the
 # tile's abstract as it was, so the B1 abstract must equal the A0 one.
-$(ECO_OUT)/dmu/6_final.odb: $(ECO_A0)/dmu/6_final.odb $(ECO_TCL) flow/eco/dmu.tcl \
+$(ECO_OUT)/dmu/6_final.odb: $(ECO_A0)/dmu/6_3_fill.odb $(ECO_TCL) flow/eco/dmu.tcl \
                             flow/dmu/settings.tcl flow/dmu/settings_route.tcl \
                             $(addprefix $(ECO_OUT)/dmu_tile/abstract/dmu_tile,.lef _slow.lib _typical.lib _fast.lib)
 	cmp $(ECO_A0)/dmu_tile/abstract/dmu_tile.lef $(ECO_OUT)/dmu_tile/abstract/dmu_tile.lef \

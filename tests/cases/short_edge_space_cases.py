@@ -5,7 +5,8 @@
 #
 # Writes two GDS files in a child cell placed twice, as a partition is:
 #   clean.gds  every gap at least 18 nm, a wire end exactly 18 nm from a
-#              pad's side among them; the check must pass
+#              pad's side among them, and two wire ends 7 nm apart joined
+#              by a pin on the pin datatype; the check must pass
 #   gaps.gds   three M3 gaps the flow's deck judges by no rule, each between
 #              a short edge and a long one, and one M2 notch; the check
 #              must fail with four gaps in each placement of the child cell,
@@ -48,6 +49,11 @@ def build(gaps):
     m2.insert(kdb.DPolygon([kdb.DPoint(2.0, 2.0), kdb.DPoint(2.3, 2.0), kdb.DPoint(2.3, 2.030),
                             kdb.DPoint(2.3 + notch, 2.030), kdb.DPoint(2.3 + notch, 2.0),
                             kdb.DPoint(2.6, 2.0), kdb.DPoint(2.6, 2.072), kdb.DPoint(2.0, 2.072)]))
+    # Two M3 wires whose drawn ends stand 7 nm apart inside a pin drawn on
+    # the pin datatype alone, as at a partition's pin: no gap in either case
+    m3.insert(kdb.DBox(4.000, 3.000, 4.018, 3.492))
+    m3.insert(kdb.DBox(4.000, 3.499, 4.018, 4.000))
+    child.shapes(layout.layer(30, 251)).insert(kdb.DBox(4.000, 3.480, 4.018, 3.518))
     # M1 far from everything, so that every layer of the check has shapes
     child.shapes(layout.layer(19, 0)).insert(kdb.DBox(3.0, 3.0, 3.5, 3.018))
     for x in (0.0, 10.0):
