@@ -20,12 +20,13 @@ come with the views of section 9 for both levels.
 The tile now routes its signals on M1 to M5 only (section 7). Figures
 measured on the earlier tiles, routed up to M6, no longer apply and are not
 given here. Each measured figure names the run of Platypus-DMU runs that made
-it: R36 for the clocks, the port slack and the open items, on the layout
-that ``make signoff`` builds at this revision; R24, one ``make signoff`` of
+it: R37 for the clocks, the IR drop and the open items, on the layout
+that ``make signoff`` builds at this revision; R36 for the port slack by
+interface, whose endpoint figures R37 repeats; R24, one ``make signoff`` of
 both levels from a clean checkout, for the rest unless another run is named.
 A table entry reads "not measured" where that run did not measure the
 figure. Release 1.0 is run R27, and its views are R27's; the views that
-``make handoff`` writes at this revision were last written in R36. The tile
+``make handoff`` writes at this revision were last written in R37. The tile
 signs off at both revisions and the top does not (section 12).
 
 2 Clocks
@@ -62,7 +63,7 @@ Clock        Revision  Earliest  Latest    Skew
 ``ctl_clk``  B1        409.1 ps  419.2 ps  10.1 ps
 ===========  ========  ========  ========  ========
 
-The figures are those of runs record R36, in the functional mode at the slow
+The figures are those of runs record R37, in the functional mode at the slow
 corner, the corner of the limits; the flat timing measures no other. Both
 clocks are within their limits at both revisions.
 
@@ -204,6 +205,13 @@ Level         Straps                                       Joined to
               0.288 um, 0.096 um apart) every 2.7 um
 ============  ===========================================  =============================
 
+At both levels an M2-to-M5 via stack joins each rail to each M5 strap it
+crosses. The final stage of each level and revision takes out a stack
+where the router left a signal wire too close to it; the rail keeps its
+stacks on the other straps. Four stacks are taken out at each revision
+of the top and none in the tile (runs record R37), and the drops below are
+measured without them.
+
 The tile's M6 straps are its supply pins, and the top's M7 straps feed them
 where they cross. Static IR drop is at most 2% per rail (12.6 mV) from the
 block's M7 pins to any cell, shared as 1.0% in the tile and 1.0% in the top
@@ -214,9 +222,9 @@ budget. The measured drops are given below.
 ============  ============  ============
 Level         VDD           VSS
 ============  ============  ============
-``dmu_tile``  0.20% (R36)   0.43% (R36)
-``dmu``       0.67% (R36)   0.57% (R36)
-sum           0.87% (R36)   1.00% (R36)
+``dmu_tile``  0.20% (R37)   0.43% (R37)
+``dmu``       0.67% (R37)   0.57% (R37)
+sum           0.87% (R37)   1.00% (R37)
 ============  ============  ============
 
 7 Routing layers
@@ -412,19 +420,23 @@ in the runs records.
 12 Open items
 =============
 
-The tile signs off at A0 and B1 (runs record R36), and the B1 layouts of
+The tile signs off at A0 and B1 (runs record R37), and the B1 layouts of
 both levels differ from A0 on metal and via layers only. The top is not
 signed off at either revision. The items below are open with the figures of
-R36; those of release 1.0 are in runs record R27.
+R37; those of release 1.0 are in runs record R27.
 
-* The A0 top keeps 64 router violations after the repair on the routed
-  database, most of them in one box of the east arm (x 184 to 188 um, y
-  152 to 160 um) among the packer's second-stage gates. It has 7 DRC markers,
-  one a V6 spacing beside the grid's vias at x 204.8 um, and 14 LVS
-  shorts, VDD to a signal net among them. The B1 top, whose change's
-  detailed route ran over the whole die, keeps 9 router violations, 6 DRC
-  markers and 3 LVS shorts, VSS to a signal net among them, all in the
-  same box but one router marker at a tile's corner.
+* The A0 top keeps 60 router violations after the repair on the routed
+  database and the grid clearing, most of them in one box of the east arm
+  (x 184 to 188 um, y 152 to 160 um) among the packer's second-stage
+  gates (R37). It has 3 DRC markers, one a V6 spacing beside the grid's
+  vias at x 204.8 um, and 13 LVS shorts, all between signal nets. Its GDS
+  has one M3 gap of 8.0 nm between two signal wires' ends in that box,
+  which the sign-off command's deck does not judge; ``make
+  short-edge-space`` measures such gaps on the whole die. The B1 top,
+  whose change's detailed route runs over the whole die, keeps 4 router
+  violations, three in the same box and one at a tile's corner, and 2 LVS
+  shorts between signal nets, and has no DRC marker and no such gap
+  (R37).
 * The top's setup slack is -79.6 ps at the slow corner (B1 -79.3 ps) at
   ``scan_out[25]``, through wire buffers of the repair on the routed
   database whose nets its incremental global route sends round the centre

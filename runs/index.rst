@@ -101,6 +101,9 @@ R33     ``dmu``       detailed route, 7    -483.7    -         -20.4      1,615 
 R33     ``dmu``       final, sign-off      -79.6     -659      +2.4       1,615     64      82,481 (85%)
 R33     ``dmu``       B1 final, sign-off   -79.3     -         -8.4       1,615     9       82,481 (85%)
 R34     ``dmu``       final, sizing round  -70.7     -509      +3.0       1,615     12      -
+R37     ``dmu_tile``  final, sign-off      +6.7      0         +4.9       0         0       9,905 (53%)
+R37     ``dmu``       final, grid cleared  -79.6     -659      +2.4       1,615     60      82,481 (85%)
+R37     ``dmu``       B1 final, cleared    -79.3     -         -8.4       1,615     4       82,481 (85%)
 ======  ============  ===================  ========  ========  =========  ========  ======  =============
 
 The tile's detailed route of R03 was stopped while still converging. The
@@ -146,6 +149,7 @@ The records are:
 - R34, top repair whose last round only resizes, a trial on R33's first round (``r34_top_last_round_sizing.rst``)
 - R35, both levels rebuilt from an empty build folder, and the sign-off rows keyed by item (``r35_item_rows_flat_b1.rst``)
 - R36, ``make signoff`` on R35's build, revision B1 timed flat, and the B1 top's rows keyed by item (``r36_signoff_b1_flat.rst``)
+- R37, both levels rebuilt from an empty build folder, M1 to M3 spacing measured on the whole die, and the grid's via stacks taken out where the router left a signal wire too close (``r37_short_edge_grid_clear.rst``)
 
 RTL freeze
 ==========
