@@ -115,7 +115,8 @@ Run on this build, each in its own output folder:
 - ``make flat-timing``, ``make flat-timing-b1`` and ``make ir-sum``;
 - ``make short-edge-space`` on the four final GDS files, the fault runs of
   the short-edge check and of the grid clearing, and ``make handoff``;
-- CI in fresh clones of ``18ee844`` and ``b8f99c4`` (16 steps passed).
+- CI in fresh clones of ``18ee844``, ``b8f99c4`` and ``a2d905b`` (16
+  steps passed).
 
 Not run in R37: ``make signoff`` as one command, the top's release runs,
 and the top's scan shift and four-state reset simulation. The final stage
@@ -161,7 +162,10 @@ mends (A0: ``drc:rule/M4.AUX.3`` and ``drc:rule/M4.S.1``; B1: the
 routing items ``Lef58EolKeepOut/M4``, ``Metal_Spacing/M3`` and
 ``Metal_Spacing/M4`` and both of its DRC rows) were taken out after a
 run of the router's checker on each cleared database, and the others'
-figures taken from the reports. B1's routing markers are
+figures taken from the reports. On the rows as landed, a run of the
+routing, drc and lvs checks of each revision again reads each check OPEN
+(B1's drc PASS), with no item unlisted and no row stale. B1's routing
+markers are
 ``Short/M2`` (2), ``Short/M4`` (1) and ``Metal_Spacing/M2`` (1, at a
 tile's corner), and its LVS shorts ``_10578_`` to ``_17931_`` and
 ``_16989_`` to ``net11147`` to ``net7193``.

@@ -204,11 +204,12 @@ in fresh clones of `cc890d9`, `7f9caa7`, `7af1987`, `f2a80c7`, `e649c4a`,
 `16d10dc`, `eec29e1`, `16e2239`, `6ff46c4`, `143d39f`, `8e4882b`,
 `fd89578`, `414b6d2`, `88c6175`, `67749bb`, `62d4eb9`, `dd0bb16`,
 `e0a159a`, `32be798`, `073e6ae`, `5819bc3`, `cee1b9d`, `f6e3472`,
-`e62d38b`, `f2bebcb`, `651ff10`, `4156e26`, `18ee844` and `b8f99c4` with
-an empty HOME: 15 or 16 steps in 12 to 39 minutes, each beside one to
-three layout or sign-off runs on the same machine (`18ee844` and
-`b8f99c4`, with the short-edge check's fault run, 16 steps in 22 and
-20 minutes beside the layout runs of both levels).
+`e62d38b`, `f2bebcb`, `651ff10`, `4156e26`, `18ee844`, `b8f99c4` and
+`a2d905b` with an empty HOME: 15 or 16 steps in 12 to 39 minutes, each
+beside one to three layout or sign-off runs on the same machine
+(`18ee844`, `b8f99c4` and `a2d905b`, with the short-edge check's fault
+run, 16 steps in 22, 20 and 26 minutes beside the layout and sign-off
+runs of both levels).
 
 ## Building and testing
 
